@@ -321,6 +321,15 @@ Search
 A search finds the residual frequency within ±1 GHz. It is started by a write
 of ``SEARCH_CTRL``.
 
+The search follows the memory-based transform of *Design and Implantation of
+High Speed FFT Processor for OFDMA System Using FPGA* (section III,
+Architecture design): one radix-2 butterfly, two-port data memory, stored
+twiddles and a controller that generates the addresses. As in the *OFDM modem
+on FPGA design notes* (Use of the memory, Improvements), the passes work in
+place, the input memory is doubled so that one block captures while the
+other is transformed, and each pass scales by one half with saturation
+instead of wrap-around.
+
 Capture
 ~~~~~~~
 
