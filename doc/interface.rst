@@ -197,7 +197,8 @@ Register map
 
 Addresses are byte addresses. "samp" registers are copied into the clk_samp
 region that uses them; "reg" registers stay in the register file; "status"
-registers are copies pushed from clk_samp. Unused bits read as zero.
+registers are copies pushed from clk_samp. Unused bits and write-only (WO)
+registers read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +377,8 @@ load has been applied or the search has been started (or ignored, below). A
 registers are the register file's.
 
 The search status registers (``PEAK_BIN`` to ``SEARCH_COUNT``) are pushed
-together when a search completes. The loop status registers (``OMEGA_STATUS``
+together when a search completes, whether or not the peak was applied.
+``PEAK_BIN`` and ``PEAK_MAG`` then hold the peak that was found. The loop status registers (``OMEGA_STATUS``
 to ``OFFLOAD_COUNT``) are pushed together every 4,096 clk_samp cycles while
 the loop region is open, and once more while it closes. Reset clears the
 copies with clk_reg's reset; a clk_samp reset leaves them as they were.

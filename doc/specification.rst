@@ -142,8 +142,10 @@ Sample path
 Input word n is the n-th cycle in which ``in_valid`` is high. Sample k of the
 word (k = 0 to 7, sample 0 earliest) is in ``in_data[16k+15:16k]`` with I in
 the low byte. The NCO advances once per valid word, never in a cycle without
-one, so every result of the sample path and the loop depends only on the
-sequence of valid words and on the configuration.
+one. An error reaches the loop a fixed number of cycles after its word, so
+when ``in_valid`` is high on consecutive cycles every result of the sample
+path and the loop depends only on the words and on the configuration; with
+gaps it also depends on where the gaps fall.
 
 Lane phase
 ~~~~~~~~~~
@@ -162,7 +164,9 @@ holds
 
   S[i] = round(511 x sin(2 pi (i + 0.5) / 1024)),  i = 0 to 255,
 
-rounded half away from zero, so S ranges from 1 to 511. The lane's sine s
+rounded half away from zero in double precision, so S ranges from 2 to 511.
+Two entries lie within 0.0003 of a rounding boundary (S[79] = 239 and
+S[191] = 472), so a table computed in single precision is wrong there. The lane's sine s
 and cosine c are:
 
 ===  ==========  ==========
@@ -292,7 +296,8 @@ Lock detector
 The loop counts the good votes over blocks of 1,024 consecutive valid words
 (8,192 samples). At the end of each block ``locked`` is set if the count is
 at least ``LOCK_LEVEL`` and cleared otherwise. A cycle with ``in_valid`` low
-clears ``locked`` and restarts the block.
+clears ``locked`` and restarts the block, and so do a ``LOOP_CTRL`` load and
+every opening of the loop region.
 
 Offload
 ~~~~~~~
@@ -314,6 +319,16 @@ steps stop whenever the loop is unlocked or the samples stop, a fade does not
 walk the laser away. A laser that settles slowly still receives steps that
 have not yet taken effect. With a settling time of t seconds at most
 581 x t steps are outstanding (2.8 MHz for 20 ms).
+
+Laser port
+~~~~~~~~~~
+
+The laser port holds the accumulated offset as 20 bits in the clk_tune
+domain. A preload from the register port replaces it, and a step adds +16 or
+-16, saturating at -524,288 and 524,287. Each new value is presented on
+``laser_offset`` together with a one-cycle ``laser_strobe``. When a preload
+and a step arrive together the preload is applied first and the step one
+cycle later, each with its own strobe.
 
 Search
 ------
