@@ -73,6 +73,9 @@ set_output_delay {*}$tune_arrival -max 3200 [get_ports {scan_out[17]}]
 set_output_delay {*}$tune_arrival -min 0 [get_ports {scan_out[17]}]
 
 # Resets
+set_input_delay {*}$samp_arrival 0 [get_ports rst_samp_n]
+set_input_delay {*}$reg_arrival 0 [get_ports rst_reg_n]
+set_input_delay {*}$tune_arrival 0 [get_ports rst_tune_n]
 # Bound each reset input to its own three-stage synchronizer within a period of that domain and drop the hold check, because the pin is asynchronous.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_samp_n]
 set_false_path -hold -from [get_ports rst_samp_n]

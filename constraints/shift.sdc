@@ -67,6 +67,9 @@ set_output_delay {*}$tune_arrival -max 4000 [get_ports {laser_offset[*] laser_st
 set_output_delay {*}$tune_arrival -min 0 [get_ports {laser_offset[*] laser_strobe}]
 
 # Resets
+set_input_delay {*}$samp_arrival 0 [get_ports rst_samp_n]
+set_input_delay {*}$reg_arrival 0 [get_ports rst_reg_n]
+set_input_delay {*}$tune_arrival 0 [get_ports rst_tune_n]
 # Bound each reset input to its own synchronizer within one shift period and drop the hold check, because the pin is asynchronous.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_samp_n rst_reg_n rst_tune_n}]
 set_false_path -hold -from [get_ports {rst_samp_n rst_reg_n rst_tune_n}]

@@ -1,0 +1,40 @@
+# Flow settings
+
+set design doppler_tracker
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries
+set vt_flavours {LVT RVT SLVT}
+set lib_corner SS
+set macro_masters {fakeregfile_128x64 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect_ratio 1.4
+set core_margin 2.16
+set row_site asap7sc7p5t
+set macro_halo 1.08
+set macro_channel 9.72
+set macro_orientations {R0 MY}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set strap_pitch 5.4
+set top_strap_width 0.544
+set top_strap_pitch 10.0
+set via67_cut_pitch 0.078
+
+# Placement
+set place_density 0.60
+set tap_distance 25
+
+# Clock trunk
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_spacing 40.0
+set clock_wire_layer M5
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
