@@ -26,7 +26,7 @@ export VERILOG_FILES
 SDC := constraints/func.sdc constraints/shift.sdc
 FLOW_TCL := flow/load.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place stitch trunk detail_place timing check validate early clean
+.PHONY: all synth floorplan pdn scan place stitch trunk detail_place timing check feed_points validate early clean
 
 all: timing check
 
@@ -79,11 +79,15 @@ check: $(DB)/8_detail_place.odb
 	STAGE_IN=$< $(OPENROAD) scripts/gated_share.tcl
 	STAGE_IN=$< $(OPENROAD) scripts/slvt_share.tcl
 
+# Feed points of the sign-off configuration, from the power grid
+feed_points: $(DB)/3_pdn.odb
+	STAGE_IN=$< $(OPENROAD) flow/feed_points.tcl
+
 # Sign-off configuration and the early checks on the placed database
 validate:
 	signoff validate signoff/doppler_tracker.toml
 
-early: $(DB)/5_global_place.odb
+early: $(DB)/8_detail_place.odb
 	signoff run signoff/doppler_tracker.toml --early $< --out $(BUILD)/signoff-early
 
 clean:
