@@ -1,0 +1,120 @@
+// Radix-2 butterfly
+
+module butterfly (
+  input             clk,
+  input      [31:0] point_a,
+  input      [31:0] point_b,
+  input      [31:0] twiddle,
+  input             rotate,
+  output reg [31:0] upper,
+  output     [31:0] lower
+);
+
+  // Operands
+  wire [15:0] ar = point_a[15:0];
+  wire [15:0] ai = point_a[31:16];
+  wire [15:0] br = point_b[15:0];
+  wire [15:0] bi = point_b[31:16];
+  wire [15:0] wr = twiddle[15:0];
+  wire [15:0] wi = twiddle[31:16];
+
+  // Halve the sum with rounding
+  wire [16:0] sum_r = {ar[15], ar} + {br[15], br} + 17'd1;
+  wire [16:0] sum_i = {ai[15], ai} + {bi[15], bi} + 17'd1;
+
+  // Turn the difference by -j where t >= 256, so that the stored W(t - 256) serves
+  wire [15:0] x_plus  = rotate ? ai : ar;
+  wire [15:0] x_minus = rotate ? bi : br;
+  wire [15:0] y_plus  = rotate ? br : ai;
+  wire [15:0] y_minus = rotate ? ar : bi;
+
+  wire [16:0] x = {x_plus[15], x_plus} - {x_minus[15], x_minus};
+  wire [16:0] y = {y_plus[15], y_plus} - {y_minus[15], y_minus};
+  wire [17:0] z = {{2{x_plus[15]}}, x_plus} + {{2{y_plus[15]}}, y_plus}
+                - {{2{x_minus[15]}}, x_minus} - {{2{y_minus[15]}}, y_minus};
+
+  // Form the twiddle sums of the three-multiplier product
+  wire [16:0] twiddle_sum = {wr[15], wr} + {wi[15], wi};
+  wire [16:0] twiddle_difference = {wi[15], wi} - {wr[15], wr};
+
+  // Stage 1
+  reg [31:0] upper_1;
+  reg [16:0] x_1;
+  reg [16:0] y_1;
+  reg [17:0] z_1;
+  reg [15:0] wr_1;
+  reg [16:0] sum_1;
+  reg [16:0] difference_1;
+
+  always @(posedge clk) begin
+    upper_1 <= {sum_i[16:1], sum_r[16:1]};
+    x_1 <= x;
+    y_1 <= y;
+    z_1 <= z;
+    wr_1 <= wr;
+    sum_1 <= twiddle_sum;
+    difference_1 <= twiddle_difference;
+  end
+
+  // Stage 2: split each product at its second operand
+  // m1 = wr (x + y), m2 = y (wr + wi), m3 = x (wi - wr)
+  wire signed [25:0] m1_low  = $signed(z_1) * $signed({1'b0, wr_1[7:0]});
+  wire signed [24:0] m1_high = $signed(z_1) * $signed(wr_1[15:8]);
+  wire signed [25:0] m2_low  = $signed(y_1) * $signed({1'b0, sum_1[8:0]});
+  wire signed [23:0] m2_high = $signed(y_1) * $signed(sum_1[16:9]);
+  wire signed [25:0] m3_low  = $signed(x_1) * $signed({1'b0, difference_1[8:0]});
+  wire signed [23:0] m3_high = $signed(x_1) * $signed(difference_1[16:9]);
+
+  reg [31:0] upper_2;
+  reg [25:0] m1_low_2;
+  reg [24:0] m1_high_2;
+  reg [25:0] m2_low_2;
+  reg [23:0] m2_high_2;
+  reg [25:0] m3_low_2;
+  reg [23:0] m3_high_2;
+
+  always @(posedge clk) begin
+    upper_2 <= upper_1;
+    m1_low_2 <= m1_low;
+    m1_high_2 <= m1_high;
+    m2_low_2 <= m2_low;
+    m2_high_2 <= m2_high;
+    m3_low_2 <= m3_low;
+    m3_high_2 <= m3_high;
+  end
+
+  // Stage 3: real = m1 - m2, imaginary = m1 + m3, rounded at bit 16
+  wire [33:0] m1_low_wide  = {{8{m1_low_2[25]}}, m1_low_2};
+  wire [33:0] m1_high_wide = {{1{m1_high_2[24]}}, m1_high_2, 8'd0};
+  wire [33:0] m2_low_wide  = {{8{m2_low_2[25]}}, m2_low_2};
+  wire [33:0] m2_high_wide = {{1{m2_high_2[23]}}, m2_high_2, 9'd0};
+  wire [33:0] m3_low_wide  = {{8{m3_low_2[25]}}, m3_low_2};
+  wire [33:0] m3_high_wide = {{1{m3_high_2[23]}}, m3_high_2, 9'd0};
+
+  wire [33:0] real_sum = m1_low_wide + m1_high_wide - m2_low_wide - m2_high_wide + 34'd32768;
+  wire [33:0] imaginary_sum = m1_low_wide + m1_high_wide + m3_low_wide + m3_high_wide + 34'd32768;
+
+  reg [17:0] real_3;
+  reg [17:0] imaginary_3;
+
+  always @(posedge clk) begin
+    upper <= upper_2;
+    real_3 <= real_sum[33:16];
+    imaginary_3 <= imaginary_sum[33:16];
+  end
+
+  // Saturate the difference output to 16 bits
+  function [15:0] saturate;
+    input [17:0] value;
+    begin
+      if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
+        saturate = value[15:0];
+      end else begin
+        saturate = {value[17], {15{~value[17]}}};
+      end
+    end
+  endfunction
+
+  assign lower = {saturate(imaginary_3), saturate(real_3)};
+
+endmodule
