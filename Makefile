@@ -19,12 +19,11 @@ ORFS := $(MAKE) -C $(ORFS_FLOW) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD := /usr/bin/time -f "elapsed %e s, peak memory %M KB" openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 export VERILOG_FILES
-SDC := constraints/func.sdc constraints/shift.sdc
-FLOW_TCL := flow/load.tcl flow/settings.tcl
+FLOW_TCL := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan pdn scan place stitch trunk detail_place timing check feed_points validate early clean
 
