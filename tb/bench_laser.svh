@@ -1,0 +1,125 @@
+// Laser port and laser model
+
+localparam int LASER_STEP = 16;
+
+bit          laser_armed = 0;
+logic [19:0] laser_previous = '0;
+real         laser_delay_ns = 100.0;
+int          laser_step_sign = 0;
+bit          laser_steps_forbidden = 0;
+int          laser_interval = 0;
+int          laser_steps = 0;
+int          laser_steps_up = 0;
+int          laser_steps_down = 0;
+int          laser_last_step_cycle = -1;
+int          laser_preloads_seen = 0;
+logic [19:0] laser_last_preload = '0;
+logic [19:0] preload_pending [$];
+int          tune_reset_edges = 0;
+int          tune_reset_recent = 0;
+
+function automatic int laser_signed(input logic [19:0] value);
+  return $signed(value);
+endfunction
+
+// retune the modelled laser after its settling delay
+task automatic laser_follow(input logic [19:0] value);
+  real value_hz;
+  value_hz = laser_signed(value) * LASER_LSB_HZ;
+  fork
+    begin
+      #(laser_delay_ns);
+      laser_applied_hz = value_hz;
+    end
+  join_none
+endtask
+
+// judge one new laser_offset: a preload that was written, or one step
+function automatic bit laser_judge_strobe(input logic [19:0] value);
+  int delta;
+  for (int i = 0; i < preload_pending.size(); i++) begin
+    if (preload_pending[i] == value) begin
+      preload_pending.delete(i);
+      laser_preloads_seen++;
+      laser_last_preload = value;
+      return 1;
+    end
+  end
+  delta = laser_signed(value - laser_previous);
+  if (delta != LASER_STEP && delta != -LASER_STEP) begin
+    fail($sformatf("laser_offset moved from %0d to %0d on a strobe: neither one offload step nor a written preload",
+                   laser_signed(laser_previous), laser_signed(value)));
+    return 0;
+  end
+  laser_steps++;
+  if (delta > 0) begin
+    laser_steps_up++;
+  end else begin
+    laser_steps_down++;
+  end
+  if (laser_step_sign != 0 && (delta > 0) != (laser_step_sign > 0)) begin
+    fail($sformatf("offload step of %0d against the sign of omega", delta));
+  end
+  if (laser_steps_forbidden) begin
+    fail("offload step sent while the loop cannot be locked (fade or no samples)");
+  end
+  if (laser_interval > 0 && laser_last_step_cycle >= 0 && samp_cycle - laser_last_step_cycle < laser_interval - 48) begin
+    fail($sformatf("offload steps %0d clk_samp cycles apart, OFFLOAD_INTERVAL is %0d", samp_cycle - laser_last_step_cycle,
+                   laser_interval));
+  end
+  laser_last_step_cycle = samp_cycle;
+  return 1;
+endfunction
+
+// watch laser_offset and laser_strobe at every clk_tune edge
+initial begin
+  forever begin
+    @(posedge clk_tune);
+    #(TUNE_PERIOD / 5.0);
+    tune_reset_edges = (rst_tune_n === 1'b0) ? tune_reset_edges + 1 : 0;
+    tune_reset_recent = (rst_tune_n === 1'b0) ? 8 : (tune_reset_recent > 0 ? tune_reset_recent - 1 : 0);
+    if (!laser_armed) begin
+      laser_previous = laser_offset;
+      continue;
+    end
+    if ($isunknown(laser_offset) || $isunknown(laser_strobe)) begin
+      fail($sformatf("laser_offset %h or laser_strobe %b is unknown", laser_offset, laser_strobe));
+      laser_previous = laser_offset;
+      continue;
+    end
+    if (laser_strobe && tune_reset_edges > 4) begin
+      fail("laser_strobe is high while clk_tune is in reset");
+    end
+    if (laser_strobe) begin
+      void'(laser_judge_strobe(laser_offset));
+      laser_follow(laser_offset);
+    end else if (laser_offset != laser_previous) begin
+      if (laser_offset == '0 && tune_reset_recent > 0) begin
+        laser_follow(laser_offset);
+      end else begin
+        fail($sformatf("laser_offset changed from %0d to %0d without laser_strobe", laser_signed(laser_previous),
+                       laser_signed(laser_offset)));
+      end
+    end
+    laser_previous = laser_offset;
+  end
+end
+
+// write a laser preload and check that it reaches laser_offset with a strobe
+task automatic laser_preload(input logic [19:0] value, input int bound);
+  int seen;
+  real limit;
+  seen = laser_preloads_seen;
+  preload_pending.push_back(value);
+  register_write_bounded(LASER_PRELOAD, {12'h0, value}, bound);
+  limit = $realtime + 3.0 * TUNE_PERIOD;
+  while (laser_preloads_seen == seen && $realtime < limit) begin
+    @(posedge clk_tune);
+  end
+  #(TUNE_PERIOD / 4.0);
+  if (laser_preloads_seen == seen || laser_last_preload != value) begin
+    fail($sformatf("LASER_PRELOAD %0d was acknowledged but not strobed onto laser_offset within two clk_tune cycles",
+                   laser_signed(value)));
+    preload_pending.delete();
+  end
+endtask
