@@ -174,7 +174,8 @@ acknowledge rises.
    * - Access
      - reg_ack
    * - any read, a write to a clk_reg register
-     - within 4 clk_reg cycles
+     - within 4 clk_reg cycles, or after the configuration replay if one is
+       running (at most 160 clk_reg cycles more)
    * - a write to a clk_samp register, regions ready
      - within 40 clk_reg cycles
    * - a twiddle write during a transform
@@ -189,7 +190,8 @@ acknowledge rises.
      - after that domain is ready, then as above
 
 Reads never wait on clk_samp or clk_tune: every read is answered from
-registers in the clk_reg domain. Addresses not in the map read as zero and
+registers in the clk_reg domain. Only the configuration replay after a reset
+delays them. Addresses not in the map read as zero and
 ignore writes, and are acknowledged like clk_reg registers.
 
 Register map
@@ -366,14 +368,15 @@ registers read as zero.
      - RO
      - status
      - 0
-     - [15:0] offload steps sent, wrapping
+     - [15:0] offload steps acknowledged by the laser port, wrapping
 
 A write to a samp register is complete when the value has reached the region
 that uses it. A ``LOOP_CTRL`` or ``SEARCH_CTRL`` write is complete when the
 load has been applied or the search has been started (or ignored, below). A
 ``GATE_CTRL`` write is complete when every region is in the written state. A
-``LASER_PRELOAD`` write is complete when the laser port holds the new value;
-``laser_strobe`` follows within two clk_tune cycles. Read values of RW
+``LASER_PRELOAD`` write is complete when the laser port holds the new value.
+``laser_offset`` and ``laser_strobe`` change on the clk_tune edge that takes
+the value, two to three clk_reg cycles before ``reg_ack`` rises. Read values of RW
 registers are the register file's.
 
 The search status registers (``PEAK_BIN`` to ``SEARCH_COUNT``) are pushed
@@ -391,7 +394,8 @@ register port sends every RW samp register to clk_samp in this order:
 ``LOOP_GAINS``, ``OMEGA_PRELOAD_LO``, ``OMEGA_PRELOAD_HI``, ``RHO_PRELOAD``,
 ``SEARCH_WINDOW``, ``PEAK_THRESHOLD``, ``LOCK_LEVEL``,
 ``OFFLOAD_THRESHOLD``, ``OFFLOAD_INTERVAL``, ``OFFLOAD_CTRL``,
-``GATE_CTRL``. ``STATUS.replay_busy`` is high meanwhile. Commands
+``GATE_CTRL``. ``STATUS.replay_busy`` is high from the end of the reset (or
+while clk_samp is still in reset) until the last register has been taken. Commands
 (``LOOP_CTRL``, ``SEARCH_CTRL``, ``TWIDDLE_DATA``) and ``LASER_PRELOAD`` are
 not replayed. The register file is therefore the only source of the
 configuration, and the clk_samp copies equal it whenever the port is idle.

@@ -288,15 +288,17 @@ A completed search with a peak at or above ``PEAK_THRESHOLD`` adds
 sb x 2^36 to omega once (sb is the signed bin, below), in the cycle after
 the peak is known. A ``LOOP_CTRL`` load sets theta to 0, omega and rho to
 their preloads and clears the error pipeline (errors of words that entered
-before the load are discarded).
+before the load are discarded). A load overrides every other update in its
+cycle, a search correction included.
 
 Lock detector
 ~~~~~~~~~~~~~
 
 The loop counts the good votes over blocks of 1,024 consecutive valid words
 (8,192 samples). At the end of each block ``locked`` is set if the count is
-at least ``LOCK_LEVEL`` and cleared otherwise. A cycle with ``in_valid`` low
-clears ``locked`` and restarts the block, and so do a ``LOOP_CTRL`` load and
+at least ``LOCK_LEVEL`` and cleared otherwise (a level above 8,192 never
+locks). A cycle with no word in the input register (``in_valid`` low, or
+masked by a close) clears ``locked`` and restarts the block, and so do a ``LOOP_CTRL`` load and
 every opening of the loop region.
 
 Offload
@@ -305,8 +307,10 @@ Offload
 The offload moves accumulated frequency into the laser while the loop runs.
 It sends one step when all of these hold: ``OFFLOAD_CTRL`` enable is set,
 ``locked`` is set, |W| > ``OFFLOAD_THRESHOLD`` (W is omega's integer part),
-at least ``OFFLOAD_INTERVAL`` cycles have passed since the last step (or
-since the loop region was opened or loaded), and no step is in transfer.
+at least ``OFFLOAD_INTERVAL`` cycles of the loop region's clock have passed
+since the last step (or since the region was opened or loaded), and no step
+is in transfer. The interval and the 4,096-cycle status period count only
+cycles in which the loop region runs.
 The step has the sign of omega: the laser offset moves by +16 LSB
 (244.1 kHz) when omega is positive. The NCO is not compensated: the loop
 absorbs each step as a frequency step of 244 kHz, which leaves a phase error
@@ -536,7 +540,8 @@ a stop. The offload interval restarts on every opening.
 A write to a clk_samp configuration register is acknowledged only after the
 value is in the region that uses it. If that region is stopped,
 ``gate_control`` opens it for the load (four cycles) and closes it again, so
-a write never waits for a restart. A twiddle write opens the search region in
+a write never waits for a restart. A region applies such a load even while
+its close request or abort is held. A twiddle write opens the search region in
 the same way and waits while a transform reads the store. While
 ``rst_samp_n`` is asserted all three gates are held open so that the reset
 reaches every gated flop; after it ends they stay open until the
@@ -575,7 +580,9 @@ Resets
 
 Each reset input is asynchronous at the pin, passes a three-stage
 synchronizer in its own domain and is applied synchronously, because ASAP7
-scan flops have no reset pin. A reset must stay asserted for at least 64 ns.
+scan flops have no reset pin. It therefore takes effect on the third or
+fourth edge of its clock after the pin falls, and outputs may still change
+on the edges before. A reset must stay asserted for at least 64 ns.
 This covers the three stages of the slowest synchronizer (24 ns at
 clk_tune), one cycle of synchronous reset, and three cycles of the slowest
 peer (24 ns) to see the ready level fall, with margin for the phase of the
