@@ -8,7 +8,7 @@ logic [63:0] case_expected [0:0];
 logic [31:0] case_meta [0:0];
 logic [31:0] twiddle_file [0:255];
 
-// count the data lines of a case file, or fail if it cannot be read
+// count data lines
 function automatic int case_lines(input string file);
   int handle, count;
   string line;
@@ -37,7 +37,7 @@ function automatic logic [31:0] twiddle_word(input int t);
   return {imag_part[15:0], real_part[15:0]};
 endfunction
 
-// load the twiddle store through the port and check the file against the formula
+// load the twiddle store
 task automatic load_twiddles_bounded(input int bound);
   string file;
   file = {CASE_FOLDER, "twiddle.hex"};
@@ -64,7 +64,7 @@ task automatic load_twiddles();
   load_twiddles_bounded(-1);
 endtask
 
-// apply a case's register writes; a LOOP_CTRL load also loads the bench model
+// apply case writes
 task automatic apply_config(input string name);
   string file;
   file = {CASE_FOLDER, name, "_cfg.hex"};
@@ -84,7 +84,7 @@ task automatic apply_config(input string name);
   end
 endtask
 
-// read a case's input words, and its expected output words where given
+// read case words
 function automatic int load_stream(input string name, input bit with_output);
   string file;
   int length;
@@ -107,7 +107,7 @@ function automatic int load_stream(input string name, input bit with_output);
   return length;
 endfunction
 
-// read the expected PEAK_BIN and PEAK_MAG of a search case
+// read expected peak
 function automatic logic [63:0] load_expected(input string name);
   string file;
   file = {CASE_FOLDER, name, "_exp.hex"};

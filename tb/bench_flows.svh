@@ -11,7 +11,8 @@ localparam int SEARCH_BOUND = 6000;
 int reference_search_cycles = -1;
 int last_load_cycle = 0;
 
-// keep the bench's checks in step with a reset of clk_samp, which holds every region open until the replay
+// follow a clk_samp reset
+// Every region stays open from the reset until the replay, so the lanes may pass words meanwhile.
 function automatic void note_samp_reset();
   model_active = 0;
   drops_allowed = 1;
@@ -20,7 +21,8 @@ function automatic void note_samp_reset();
   last_load_cycle = samp_cycle;
 endfunction
 
-// poll STATUS until every domain is ready and no replay runs; reads may wait for a replay
+// wait for every domain
+// Reads may wait for a replay, so these have no time bound.
 task automatic wait_ready(input real limit_ns, input string context_text);
   logic [31:0] value;
   real start;
@@ -36,11 +38,11 @@ task automatic wait_ready(input real limit_ns, input string context_text);
     end
   end
 
-  // the replay has put the lanes back in their written state
+  // follow the replayed lanes
   outputs_quiet = !shadow[GATE_CTRL >> 2][0];
 endtask
 
-// assert all three resets, then release them in an order drawn from the seed
+// power up
 task automatic power_up();
   rst_samp_n = 0;
   rst_reg_n = 0;
@@ -66,7 +68,7 @@ task automatic power_up();
   progress("reset released, every domain ready");
 endtask
 
-// write GATE_CTRL and keep the output checks in step with the lanes
+// write GATE_CTRL
 task automatic set_gates_bounded(input logic [2:0] value, input int bound);
   if (value[0]) begin
     outputs_quiet = 0;
@@ -86,7 +88,7 @@ task automatic set_gates(input logic [2:0] value);
   set_gates_bounded(value, -1);
 endtask
 
-// issue a LOOP_CTRL load between words and load the bench model with it
+// load the loop
 task automatic loop_load();
   if (stream_source != SOURCE_IDLE || in_valid) begin
     stream_source = SOURCE_IDLE;
@@ -138,7 +140,7 @@ function automatic logic [31:0] gains_word(input int kp, input int ki, input int
   return word;
 endfunction
 
-// close the loop region so that it pushes its status, read it, and reopen
+// read a fresh loop status
 task automatic loop_status_push(output logic [31:0] omega_status, output logic [31:0] rho_status,
                                 output logic [31:0] loop_status, output logic [31:0] offload_count);
   logic [2:0] gates;
@@ -155,7 +157,7 @@ task automatic loop_status_push(output logic [31:0] omega_status, output logic [
   end
 endtask
 
-// start a search and return SEARCH_COUNT as it stood before
+// start a search
 task automatic search_start(output logic [15:0] count_before);
   logic [31:0] value;
   register_read(SEARCH_COUNT, value);
@@ -163,7 +165,7 @@ task automatic search_start(output logic [15:0] count_before);
   register_write(SEARCH_CTRL, 32'h1);
 endtask
 
-// poll SEARCH_COUNT until it passes a value, within the search bound after the capture
+// wait for a search
 task automatic search_wait(input logic [15:0] count_before, input int bound_cycles, input string context_text,
                            output bit completed);
   logic [31:0] value;
@@ -186,7 +188,7 @@ task automatic search_wait(input logic [15:0] count_before, input int bound_cycl
   end
 endtask
 
-// compare the search status with a case's expected PEAK_BIN and PEAK_MAG
+// check search status
 task automatic search_check(input logic [63:0] expected, input string context_text, output logic [31:0] peak_bin);
   logic [31:0] magnitude, cycles;
   register_read(PEAK_BIN, peak_bin);
@@ -208,7 +210,7 @@ function automatic int signed_bin(input logic [31:0] peak_bin);
   return $signed(peak_bin[10:0]);
 endfunction
 
-// run one search case: configuration, start, capture, transform, status and the applied offset
+// run a search case
 task automatic run_search_case(input string name);
   logic [63:0] expected;
   logic [31:0] peak_bin, omega_status, rho_status, loop_status, offload_count;
@@ -244,7 +246,7 @@ task automatic run_search_case(input string name);
                      expected[31:0], expected[48]));
 endtask
 
-// run one stream case word for word
+// run a stream case
 task automatic run_stream_case(input string name, input bit gaps, input bit against_case);
   int length, earlier;
   length = load_stream(name, 1);
@@ -262,7 +264,7 @@ task automatic run_stream_case(input string name, input bit gaps, input bit agai
   case_compare = 1;
 endtask
 
-// assert any of the resets for a time, at once
+// pulse resets
 task automatic pulse_resets(input bit samp, input bit register, input bit tune, input real length_ns);
   if (samp) begin
     note_samp_reset();
@@ -283,7 +285,7 @@ task automatic pulse_resets(input bit samp, input bit register, input bit tune, 
   end
 endtask
 
-// wait until the laser has taken a number of offload steps, within a number of clk_samp cycles
+// wait for offload steps
 task automatic wait_steps(input int target, input int limit_cycles, input string context_text);
   int start;
   start = samp_cycle;

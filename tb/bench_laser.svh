@@ -22,19 +22,29 @@ function automatic int laser_signed(input logic [19:0] value);
   return $signed(value);
 endfunction
 
-// retune the modelled laser after its settling delay
+// retune the laser model
+// A later value that settles first wins, as the delay can change between values.
+int laser_orders = 0;
+int laser_settled_order = 0;
+
 task automatic laser_follow(input logic [19:0] value);
   real value_hz;
+  int order;
   value_hz = laser_signed(value) * LASER_LSB_HZ;
+  laser_orders++;
+  order = laser_orders;
   fork
     begin
       #(laser_delay_ns);
-      laser_applied_hz = value_hz;
+      if (order > laser_settled_order) begin
+        laser_settled_order = order;
+        laser_applied_hz = value_hz;
+      end
     end
   join_none
 endtask
 
-// judge one new laser_offset: a preload that was written, or one step
+// judge a strobed value
 function automatic bit laser_judge_strobe(input logic [19:0] value);
   int delta;
   for (int i = 0; i < preload_pending.size(); i++) begin
@@ -71,7 +81,7 @@ function automatic bit laser_judge_strobe(input logic [19:0] value);
   return 1;
 endfunction
 
-// watch laser_offset and laser_strobe at every clk_tune edge
+// watch the laser port
 initial begin
   forever begin
     @(posedge clk_tune);
@@ -105,7 +115,7 @@ initial begin
   end
 end
 
-// write a laser preload and check that it reaches laser_offset with a strobe
+// write a laser preload
 task automatic laser_preload(input logic [19:0] value, input int bound);
   int seen;
   real limit;

@@ -19,7 +19,7 @@ function automatic void build_sine_table();
   end
 endfunction
 
-// look up one lane's sine and cosine
+// look up sine and cosine
 function automatic void lane_phasor(input logic [23:0] phase, output int sine, output int cosine);
   int index;
   index = phase[21:14];
@@ -31,7 +31,7 @@ function automatic void lane_phasor(input logic [23:0] phase, output int sine, o
   endcase
 endfunction
 
-// derotate one word with the given NCO state
+// derotate one word
 function automatic logic [159:0] derotate_word(input logic [127:0] word, input logic [31:0] theta,
                                               input logic [47:0] omega, output int error_sum,
                                               output int good_votes);
@@ -80,7 +80,7 @@ function automatic void model_load(input logic [47:0] omega, input logic [31:0] 
   end
 endfunction
 
-// advance one clk_samp edge and return the output of the word taken at it
+// advance one clk_samp edge
 function automatic logic [159:0] model_step(input bit valid, input logic [127:0] word);
   longint error;
   logic [63:0] proportional, integral, rate;
@@ -90,7 +90,7 @@ function automatic logic [159:0] model_step(input bit valid, input logic [127:0]
   logic [159:0] result;
   int error_sum, good_votes;
 
-  // advance for the previous word and correct by the word nine edges back
+  // advance and correct the NCO
   theta_next = model_theta;
   omega_next = model_omega;
   rho_next = model_rho;
@@ -110,7 +110,7 @@ function automatic logic [159:0] model_step(input bit valid, input logic [127:0]
   model_omega = omega_next;
   model_rho = rho_next;
 
-  // derotate the new word and queue its error
+  // derotate and queue the error
   result = '0;
   error_sum = 0;
   if (valid) begin

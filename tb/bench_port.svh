@@ -29,7 +29,7 @@ localparam logic [15:0] OFFLOAD_COUNT     = 16'h009C;
 
 localparam logic [31:0] ID_VALUE = 32'h7D0C0001;
 
-// acknowledge bounds in clk_reg cycles
+// acknowledge bounds, clk_reg cycles
 localparam int ACK_READ = 4;
 localparam int ACK_SAMP = 40;
 localparam int ACK_CLOSE_LOOP = 160;
@@ -37,7 +37,7 @@ localparam int ACK_LASER = 16;
 localparam int ACK_HANG = 12000;
 localparam int ACK_FALL_HANG = 64;
 
-// the register file as the bench expects it, one word per address
+// expected register file
 logic [31:0] shadow [0:63];
 int          last_ack_cycles = 0;
 bit          port_armed = 0;
@@ -67,7 +67,7 @@ function automatic register_kind_t register_kind(input logic [15:0] address);
   endcase
 endfunction
 
-// bits that a write can set
+// writable bits
 function automatic logic [31:0] field_mask(input logic [15:0] address);
   case (address)
     GATE_CTRL: return 32'h0000_0007;
@@ -127,7 +127,7 @@ function automatic string register_name(input logic [15:0] address);
   endcase
 endfunction
 
-// the interface's acknowledge bound for an access while every domain is ready
+// acknowledge bound with every domain ready
 function automatic int default_ack_bound(input bit write, input logic [15:0] address, input logic [31:0] data);
   if (!write) begin
     return ACK_READ;
@@ -151,7 +151,7 @@ function automatic void shadow_reset();
   end
 endfunction
 
-// keep what a completed write leaves in the register file
+// track completed writes
 function automatic void shadow_write(input logic [15:0] address, input logic [31:0] data);
   case (register_kind(address))
     KIND_REG_RW, KIND_SAMP_RW, KIND_TUNE_RW: shadow[address >> 2] = data & field_mask(address);
@@ -170,7 +170,7 @@ function automatic logic [31:0] expected_read(input logic [15:0] address);
   endcase
 endfunction
 
-// raise a request a quarter period after a clk_reg edge
+// raise a request
 task automatic port_request(input bit write, input logic [15:0] address, input logic [31:0] data);
   if (reg_ack !== 1'b0) begin
     fail($sformatf("reg_ack is %b before a request to %s", reg_ack, register_name(address)));
@@ -184,7 +184,7 @@ task automatic port_request(input bit write, input logic [15:0] address, input l
   last_request_ns = $realtime;
 endtask
 
-// wait for the acknowledge, counted from the edge that first samples the request
+// wait for the acknowledge
 task automatic port_wait_ack(input logic [15:0] address, input int bound, input int hang, output int cycles);
   @(posedge clk_reg);
   cycles = 0;
@@ -205,7 +205,7 @@ task automatic port_wait_ack(input logic [15:0] address, input int bound, input 
   end
 endtask
 
-// drop the request and wait for the acknowledge to fall, holding read data meanwhile
+// drop the request
 task automatic port_release(input bit write, input logic [15:0] address, input logic [31:0] data);
   int cycles;
   reg_req = 0;
@@ -225,13 +225,13 @@ task automatic port_release(input bit write, input logic [15:0] address, input l
     end
   end
 
-  // scramble the held fields so that a late sample shows up
+  // scramble the released fields
   reg_addr = 16'(random_word());
   reg_wdata = random_word();
   reg_write = random_word() & 1;
 endtask
 
-// an access that the port process carries out
+// access request to the port process
 bit          access_pending = 0;
 bit          access_write = 0;
 logic [15:0] access_address = '0;
@@ -239,7 +239,8 @@ logic [31:0] access_data = '0;
 int          access_bound = 0;
 logic [31:0] access_result = '0;
 
-// one complete access; a bound of -1 takes the interface's, 0 checks no time
+// make one access
+// A bound of -1 takes the interface's, and 0 checks no time.
 task automatic port_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, input int bound);
   access_write = write;
@@ -251,7 +252,8 @@ task automatic port_access(input bit write, input logic [15:0] address, input lo
   read_data = access_result;
 endtask
 
-// carry out the accesses one at a time, so that the handshake code stands once
+// serve accesses one at a time
+// One process holds the handshake so that Verilator does not copy it into every caller.
 initial begin
   int cycles;
   int limit;
@@ -288,7 +290,7 @@ task automatic register_read(input logic [15:0] address, output logic [31:0] dat
   port_access(0, address, 32'h0, data, -1);
 endtask
 
-// read and compare under a mask, with an acknowledge bound (-1 for the interface's, 0 for none)
+// read and compare
 task automatic register_expect_bounded(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
                                   input int bound, input string context_text);
   logic [31:0] value;
@@ -307,7 +309,7 @@ task automatic register_expect(input logic [15:0] address, input logic [31:0] ex
   end
 endtask
 
-// poll a register until the masked value matches, within a time
+// poll a register
 task automatic register_wait(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
                         input real limit_ns, input string context_text, output logic [31:0] value);
   real start;
@@ -325,9 +327,11 @@ task automatic register_wait(input logic [15:0] address, input logic [31:0] expe
   end
 endtask
 
-// watch the handshake and the reset rules at every clk_reg edge, just ahead of the access tasks
+// watch the handshake
+// The monitor samples ahead of the access tasks, which drop reg_req as soon as they see reg_ack.
 int reg_reset_edges = 0;
 logic previous_ack = 0;
+logic previous_req = 0;
 
 initial begin
   forever begin
@@ -338,7 +342,7 @@ initial begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
         fail("reg_ack is unknown");
       end
-      if (reg_ack === 1'b1 && previous_ack === 1'b0 && reg_req !== 1'b1) begin
+      if (reg_ack === 1'b1 && previous_ack === 1'b0 && reg_req !== 1'b1 && previous_req !== 1'b1) begin
         fail("reg_ack rose without a request");
       end
       if (reg_reset_edges > 4 && reg_ack !== 1'b0) begin
@@ -346,5 +350,6 @@ initial begin
       end
     end
     previous_ack = reg_ack;
+    previous_req = reg_req;
   end
 end

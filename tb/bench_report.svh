@@ -5,7 +5,7 @@ localparam int FAILURE_LIMIT = 12;
 int  failures = 0;
 real watchdog_ns = 400000.0;
 
-// report one failed check, and stop once the report is long enough
+// report a failed check
 function automatic void fail(input string message);
   failures++;
   $display("BENCH FAIL: %s (test %s, %0.1f ns)", message, test_name, $realtime);
@@ -16,7 +16,7 @@ function automatic void fail(input string message);
   end
 endfunction
 
-// report a failure after which the run cannot go on
+// report a fatal failure
 function automatic void fatal(input string message);
   failures++;
   $display("BENCH FAIL: %s (test %s, %0.1f ns)", message, test_name, $realtime);
@@ -34,7 +34,7 @@ function automatic void check(input bit condition, input string message);
   end
 endfunction
 
-// end the run with its verdict as the last line
+// print the verdict last
 task automatic finish_run();
   if (failures == 0) begin
     progress($sformatf("done at %0.1f us", $realtime / 1000.0));
@@ -45,7 +45,7 @@ task automatic finish_run();
   $finish;
 endtask
 
-// stop a run that hangs
+// stop a hung run
 task automatic start_watchdog();
   fork
     begin
@@ -55,7 +55,8 @@ task automatic start_watchdog();
   join_none
 endtask
 
-// draw from the run's own generator, seeded by +seed
+// draw random numbers
+// The simulator's $urandom ignores a seed argument, so the bench keeps its own generator seeded by +seed.
 function automatic int unsigned random_word();
   return $random(random_state);
 endfunction

@@ -21,7 +21,7 @@ typedef enum int {
   FADE_NOISE
 } fade_t;
 
-// what was driven for the word taken at each edge
+// words driven, by edge
 int           samp_cycle = 0;
 bit           ring_valid [0:RING-1];
 logic [127:0] ring_data [0:RING-1];
@@ -54,7 +54,7 @@ bit  model_active = 0;
 int  samp_reset_edges = 0;
 int  mismatches_reported = 0;
 
-// phase of the derotated symbols against those sent
+// symbol phase checks
 bit  phase_check = 0;
 bit  phase_reference_set = 0;
 int  phase_quadrant = 0;
@@ -79,11 +79,12 @@ int    carrier_words = 0;
 int    carrier_step_word = -1;
 real   carrier_step_radians = 0.0;
 
-// loop delay probe: derotation phase of each word, per pass
+// loop delay probe
 int  probe_pass = -1;
 real probe_estimate [0:1][0:PROBE_WORDS-1];
 
-// draw from the carrier's own generator, so that two passes can repeat a stream
+// draw carrier random numbers
+// The carrier has its own generator so that two passes can repeat a stream.
 function automatic real carrier_uniform();
   int unsigned value;
   value = $random(carrier_random_state);
@@ -106,7 +107,7 @@ function automatic logic [7:0] to_sample(input real value);
   return rounded[7:0];
 endfunction
 
-// the carrier offset seen at the input, in Hz
+// carrier offset at the input
 function automatic real carrier_frequency();
   real offset;
   offset = doppler_hz + doppler_rate * ($realtime - doppler_origin_ns) * 1.0e-9;
@@ -116,7 +117,7 @@ function automatic real carrier_frequency();
   return offset;
 endfunction
 
-// synthesize one word of QPSK on the carrier; the carrier runs on in cycles without a word
+// synthesize one QPSK word
 function automatic void carrier_next(output bit valid, output logic [127:0] data, output logic [15:0] symbols,
                                      output bit phased, output int probe_index);
   real step, phase, si, sq, xi, xq;
@@ -159,7 +160,7 @@ function automatic void carrier_next(output bit valid, output logic [127:0] data
   carrier_phase = carrier_phase - $floor(carrier_phase);
 endfunction
 
-// restart the carrier at a known state
+// restart the carrier
 function automatic void carrier_restart(input int random_seed);
   carrier_phase = 0.0;
   carrier_offset_turns = 0.0;
@@ -176,7 +177,7 @@ function automatic int sample_q(input logic [159:0] word, input int k);
   return $signed(word[20 * k + 10 +: 10]);
 endfunction
 
-// compare one output word and name the first sample that differs
+// compare one output word
 function automatic void compare_word(input logic [159:0] got, input logic [159:0] expected, input string source,
                                      input int index);
   int k;
@@ -194,7 +195,7 @@ function automatic void compare_word(input logic [159:0] got, input logic [159:0
   end
 endfunction
 
-// phase of each derotated sample against the symbol that was sent
+// check symbol phases
 function automatic void check_phase(input logic [159:0] word, input logic [15:0] symbols);
   real re, im, angle, error;
   int si, sq, yi, yq;
@@ -229,7 +230,7 @@ function automatic void check_phase(input logic [159:0] word, input logic [15:0]
   phase_words_checked++;
 endfunction
 
-// derotation phase that the design applied to one word
+// estimate the applied derotation
 function automatic real applied_phase(input logic [127:0] word_in, input logic [159:0] word_out);
   real re, im;
   int xi, xq, yi, yq;
@@ -246,7 +247,7 @@ function automatic real applied_phase(input logic [127:0] word_in, input logic [
   return $atan2(im, re);
 endfunction
 
-// check the word that left after this edge against the one taken six edges earlier
+// check one output word
 function automatic void check_output();
   int index;
   bit expected_valid, observed_valid, accepted;
@@ -307,7 +308,7 @@ function automatic void check_output();
   end
 endfunction
 
-// drive the word that the next edge takes
+// drive the next word
 function automatic void drive_input();
   int index;
   bit valid;
@@ -364,7 +365,7 @@ function automatic void drive_input();
   end
 endfunction
 
-// check the outputs and drive the inputs a quarter period after each clk_samp edge
+// check and drive each cycle
 initial begin
   for (int i = 0; i < RING; i++) begin
     ring_valid[i] = 0;
@@ -384,18 +385,18 @@ initial begin
   end
 end
 
-// wait a number of clk_samp cycles
+// wait clk_samp cycles
 task automatic samp_wait(input int cycles);
   repeat (cycles) @(posedge clk_samp);
 endtask
 
-// stop the stream and let the pipeline empty
+// stop the stream
 task automatic stream_stop(input int cycles);
   stream_source = SOURCE_IDLE;
   samp_wait(cycles);
 endtask
 
-// play words loaded into case_input and wait until the last has left
+// play loaded words
 task automatic stream_case_words(input int length, input bit gaps);
   case_length = length;
   case_position = 0;

@@ -7,7 +7,7 @@ localparam real DOPPLER_RATE = 70.0e6;
 localparam int  RAMP_RHO = 2462;
 localparam int  LOOP_DELAY_WORD = 128;
 
-// loop gains that lock within a few hundred words at about 2 MHz bandwidth
+// loop gains, about 2 MHz bandwidth
 localparam int TRACK_KP = 4;
 localparam int TRACK_KI = 7;
 localparam int TRACK_KR = 6;
@@ -27,7 +27,7 @@ function automatic real test_length_ns(input string name);
   endcase
 endfunction
 
-// write the registers of a tracking pass, leaving the regions as they are
+// configure a tracking pass
 task automatic configure_tracking(input real omega_hz, input int offload_threshold, input int offload_interval,
                                   input bit offload_on);
   register_write(LOOP_GAINS, gains_word(TRACK_KP, TRACK_KI, TRACK_KR));
@@ -41,7 +41,7 @@ task automatic configure_tracking(input real omega_hz, input int offload_thresho
   laser_interval = offload_interval;
 endtask
 
-// start the carrier at a Doppler offset that ramps at 70 MHz/s
+// start the carrier
 task automatic carrier_start(input real offset_hz, input real rate);
   doppler_hz = offset_hz;
   doppler_rate = rate;
@@ -51,7 +51,8 @@ task automatic carrier_start(input real offset_hz, input real rate);
   stream_source = SOURCE_CARRIER;
 endtask
 
-// wait for LOOP_STATUS.locked from a push after the last load or reset, then check symbol phases
+// wait for lock, then check phases
+// LOOP_STATUS is a copy pushed every 4,096 cycles, so a value from before the last load or reset is ignored.
 task automatic wait_lock(input real limit_ns, input string context_text);
   logic [31:0] value;
   if (samp_cycle < last_load_cycle + 4096 + 400) begin
@@ -65,7 +66,7 @@ task automatic wait_lock(input real limit_ns, input string context_text);
   end
 endtask
 
-// search on the running carrier and check the applied bin against the true residual
+// search the running carrier
 task automatic search_on_carrier(input real omega_hz, input string context_text, output logic [31:0] peak_bin);
   logic [15:0] count_before;
   logic [31:0] magnitude;
@@ -91,7 +92,8 @@ task automatic search_on_carrier(input real omega_hz, input string context_text,
                      signed_bin(peak_bin), truth, magnitude));
 endtask
 
-// measure the loop delay at the ports from two passes that differ by one phase step
+// measure the loop delay
+// Two passes see the same words up to a phase step, and the first word whose derotation differs gives the delay.
 task automatic measure_loop_delay(output int delay);
   real difference;
   delay = -1;
@@ -133,7 +135,7 @@ task automatic measure_loop_delay(output int delay);
   carrier_follows_laser = 1;
 endtask
 
-// sustained workload: search, lock, offload steps and the activity for power
+// sustained workload
 task automatic test_workload();
   logic [31:0] peak_bin, value, cycles, omega_status, rho_status, loop_status, offload_count;
   real start_ns;
@@ -141,7 +143,7 @@ task automatic test_workload();
   power_up();
   load_twiddles();
 
-  // configure the pass and preload the laser
+  // configure the pass
   laser_delay_ns = 100.0;
   laser_step_sign = 1;
   laser_preload(laser_code_of(WORKLOAD_LASER_HZ), -1);
@@ -151,7 +153,7 @@ task automatic test_workload();
   model_active = 0;
   progress("pass configured, laser preloaded, regions open");
 
-  // stream eight samples a cycle from here on
+  // stream without a gap
   carrier_start(WORKLOAD_DOPPLER_HZ, DOPPLER_RATE);
   start_ns = $realtime;
   $display("FIGURE sustained_start_ns %0.1f", start_ns);
@@ -159,7 +161,7 @@ task automatic test_workload();
   start_cycle = samp_cycle;
   start_words = words_out;
 
-  // search the residual and let the loop take over
+  // search, then close the search region
   search_on_carrier(0.0, "workload search", peak_bin);
   register_read(SEARCH_CYCLES, cycles);
   $display("FIGURE search_cycles %0d", cycles[15:0]);
@@ -168,7 +170,7 @@ task automatic test_workload();
   set_gates(LANES | LOOP);
   wait_lock(20000.0, "workload");
 
-  // track through offload steps, checking that the lock holds
+  // track through offload steps
   while ($realtime - start_ns < SUSTAINED_NS) begin
     samp_wait(2000);
     register_read(LOOP_STATUS, value);
@@ -187,7 +189,7 @@ task automatic test_workload();
   progress($sformatf("%0d words in %0d cycles, %0d offload steps, largest phase error %0.3f rad",
                      words_out - start_words, samp_cycle - start_cycle, laser_steps, phase_error_max));
 
-  // close the pass and compare the step count
+  // close the pass, compare step counts
   phase_check = 0;
   set_gates(GATES_NONE);
   stream_stop(LATENCY + 4);
@@ -196,7 +198,7 @@ task automatic test_workload();
   check(offload_count[15:0] == laser_steps, $sformatf("OFFLOAD_COUNT %0d, %0d steps seen on laser_offset",
                                                       offload_count[15:0], laser_steps));
 
-  // loop delay from a phase step, measured on the outputs
+  // measure the loop delay
   set_gates(LANES | LOOP);
   measure_loop_delay(delay);
   $display("FIGURE loop_delay_cycles %0d", delay);
@@ -204,7 +206,7 @@ task automatic test_workload();
   progress($sformatf("loop delay %0d words", delay));
 endtask
 
-// link down: every region closed, no samples, reads still served
+// link down
 task automatic test_idle();
   logic [31:0] value;
   real start_ns;
@@ -226,14 +228,14 @@ task automatic test_idle();
   progress($sformatf("%0.1f us with every region closed, no word out, reads served", ($realtime - start_ns) / 1000.0));
 endtask
 
-// register map: reset values, read-back, write-only and unmapped addresses, STATUS
+// register map
 task automatic test_registers();
   logic [15:0] addresses [$];
   logic [15:0] unmapped [$];
   logic [31:0] value, pattern;
   power_up();
 
-  // reset values of every register
+  // check reset values
   addresses = '{ID, STATUS, GATE_CTRL, LOOP_GAINS, OMEGA_PRELOAD_LO, OMEGA_PRELOAD_HI, RHO_PRELOAD, LOOP_CTRL,
                 SEARCH_WINDOW, PEAK_THRESHOLD, SEARCH_CTRL, LOCK_LEVEL, OFFLOAD_THRESHOLD, OFFLOAD_INTERVAL,
                 OFFLOAD_CTRL, TWIDDLE_ADDR, TWIDDLE_DATA, LASER_PRELOAD, PEAK_BIN, PEAK_MAG, SEARCH_CYCLES,
@@ -243,7 +245,7 @@ task automatic test_registers();
   end
   progress("reset values of every register read back");
 
-  // read back every writable register
+  // read back writable fields
   foreach (addresses[i]) begin
     if (field_mask(addresses[i]) == 0 || addresses[i] == LASER_PRELOAD) begin
       continue;
@@ -263,7 +265,7 @@ task automatic test_registers();
   set_gates(GATES_NONE);
   progress("every writable register reads back its fields, unused bits zero");
 
-  // write-only registers read zero
+  // read write-only registers
   register_write(LOOP_CTRL, 32'hFFFF_FFFE);
   register_write(LOOP_CTRL, 32'h1);
   register_write(SEARCH_CTRL, 32'h0);
@@ -272,7 +274,7 @@ task automatic test_registers();
   register_expect(SEARCH_CTRL, 32'h0, 32'hFFFF_FFFF, "write-only");
   register_expect(TWIDDLE_DATA, 32'h0, 32'hFFFF_FFFF, "write-only");
 
-  // read-only registers ignore writes
+  // write read-only registers
   foreach (addresses[i]) begin
     if (register_kind(addresses[i]) == KIND_REG_RO || register_kind(addresses[i]) == KIND_STATUS) begin
       register_write_bounded(addresses[i], ~expected_read(addresses[i]), ACK_SAMP);
@@ -282,7 +284,7 @@ task automatic test_registers();
   end
   progress("write-only registers read zero, read-only registers ignore writes");
 
-  // unmapped addresses read zero, ignore writes and alias nothing
+  // access unmapped addresses
   unmapped = '{16'h003C, 16'h004C, 16'h0050, 16'h007C, 16'h00A0, 16'h00FC, 16'h0100, 16'h0408, 16'h1008, 16'h8020,
                16'hFFFC};
   foreach (unmapped[i]) begin
@@ -295,14 +297,14 @@ task automatic test_registers();
   end
   progress("unmapped addresses read zero and ignore writes");
 
-  // twiddle address increments and wraps
+  // step the twiddle address
   register_write(TWIDDLE_ADDR, 32'h1FE);
   register_expect(TWIDDLE_ADDR, 32'hFE, 32'hFFFF_FFFF, "twiddle address");
   repeat (3) register_write(TWIDDLE_DATA, random_word());
   register_expect(TWIDDLE_ADDR, 32'h01, 32'hFFFF_FFFF, "twiddle address after three data writes");
   progress("TWIDDLE_ADDR increments with each TWIDDLE_DATA write and wraps at 256");
 
-  // STATUS and served reads while clk_samp is in reset
+  // access during a clk_samp reset
   note_samp_reset();
   rst_samp_n = 0;
   register_wait(STATUS, 32'h2, 32'h7, 400.0, "clk_samp in reset", value);
@@ -318,7 +320,7 @@ task automatic test_registers();
   drops_allowed = 0;
   progress("STATUS follows a clk_samp reset, reads and clk_reg and clk_tune writes are served meanwhile");
 
-  // STATUS while clk_tune is in reset
+  // access during a clk_tune reset
   rst_tune_n = 0;
   register_wait(STATUS, 32'h1, 32'h7, 400.0, "clk_tune in reset", value);
   register_write(GATE_CTRL, 32'h7);
@@ -329,7 +331,7 @@ task automatic test_registers();
   check(laser_offset == 20'h0, $sformatf("laser_offset %0d after a clk_tune reset", laser_signed(laser_offset)));
   progress("STATUS follows a clk_tune reset");
 
-  // reads never wait on a stopped clk_tune
+  // access with clk_tune stopped
   tune_clock_running = 0;
   #(100.0);
   foreach (addresses[i]) begin
@@ -340,7 +342,58 @@ task automatic test_registers();
   progress("reads and clk_samp writes are served with clk_tune stopped");
 endtask
 
-// sample path and loop, word for word
+// check LOCK_LEVEL at its boundary
+task automatic check_lock_level();
+  logic [31:0] value;
+  int votes, error_sum, good_votes;
+  real angle, in_phase, quadrature;
+  stream_stop(LATENCY + 4);
+  register_write(LOOP_GAINS, 32'h0);
+  write_omega_preload(48'h0);
+  register_write(RHO_PRELOAD, 32'h0);
+
+  // build a block with some bad votes
+  votes = 0;
+  for (int n = 0; n < 1024; n++) begin
+    for (int k = 0; k < 8; k++) begin
+      angle = (carrier_uniform() < 0.3) ? 0.35 : 0.0;
+      in_phase = carrier_uniform() < 0.5 ? -80.0 : 80.0;
+      quadrature = carrier_uniform() < 0.5 ? -80.0 : 80.0;
+      case_input[n][16 * k +: 8] = to_sample(in_phase * $cos(angle) - quadrature * $sin(angle));
+      case_input[n][16 * k + 8 +: 8] = to_sample(in_phase * $sin(angle) + quadrature * $cos(angle));
+    end
+    void'(derotate_word(case_input[n], 32'h0, 48'h0, error_sum, good_votes));
+    votes += good_votes;
+  end
+  for (int n = 1024; n < 3072; n++) begin
+    case_input[n] = case_input[n % 1024];
+  end
+  progress($sformatf("lock level: %0d good votes in each block of 1024 words", votes));
+
+  // lock at the count, not above
+  for (int level = votes; level <= votes + 1; level++) begin
+    register_write(LOCK_LEVEL, level);
+    loop_load();
+    case_length = 3072;
+    case_position = 0;
+    case_gaps = 0;
+    case_compare = 0;
+    stream_source = SOURCE_CASE;
+    samp_wait(2200);
+    register_write(GATE_CTRL, {29'h0, LANES});
+    register_read(LOOP_STATUS, value);
+    check(value[0] == (level <= votes), $sformatf("LOCK_LEVEL %0d with %0d good votes a block: locked %0d", level, votes,
+                                                  value[0]));
+    wait (stream_source == SOURCE_IDLE);
+    stream_stop(LATENCY + 4);
+    set_gates(LANES | LOOP);
+  end
+  case_compare = 1;
+  register_write(LOCK_LEVEL, 6144);
+  progress("LOOP_STATUS.locked is set at LOCK_LEVEL good votes and not one below");
+endtask
+
+// sample path and loop
 task automatic test_lanes();
   int step_word;
   power_up();
@@ -352,12 +405,16 @@ task automatic test_lanes();
   progress($sformatf("loop_step: phase step at word %0d", step_word));
   run_stream_case("loop_step", 0, 1);
 
-  // gaps in in_valid leave a static derotation as it is, and the bench model covers the rest
+  // replay with gaps in in_valid
+  // Gaps leave a static derotation unchanged, but they move the loop's corrections, so the bench model judges those.
   run_stream_case("lanes_static", 1, 1);
   run_stream_case("lanes_ramp", 1, 0);
   run_stream_case("loop_track", 1, 0);
 
-  // a lone word leaves six cycles after it enters
+  // check the lock level
+  check_lock_level();
+
+  // send a lone word
   stream_stop(LATENCY + 4);
   loop_load();
   case_input[0] = {8{16'h4A2B}};
@@ -373,7 +430,7 @@ task automatic test_lanes();
   progress("every word left six cycles after it entered");
 endtask
 
-// search cases, double buffering, twiddle writes and starts while closed
+// search
 task automatic test_search();
   string names [$];
   logic [63:0] expected;
@@ -384,14 +441,14 @@ task automatic test_search();
   power_up();
   load_twiddles();
   set_gates(GATES_ALL);
-  names = '{"search_tone", "search_edge_pos", "search_edge_neg", "search_995_pos", "search_995_neg", "search_window",
-            "search_threshold"};
+  names = '{"search_tone", "search_edge_pos", "search_edge_pos", "search_edge_neg", "search_edge_neg", "search_995_pos",
+            "search_995_neg", "search_window", "search_threshold"};
   foreach (names[i]) begin
     run_search_case(names[i]);
   end
   $display("FIGURE search_cycles %0d", reference_search_cycles);
 
-  // a second start during a transform captures into the other block, a third while both are busy is ignored
+  // start during a transform, then with both blocks busy
   expected = load_expected("search_tone");
   length = load_stream("search_tone", 0);
   case_compare = 0;
@@ -418,7 +475,7 @@ task automatic test_search();
   register_expect(SEARCH_COUNT, 32'(count_before + 2), 32'hFFFF, "a start while both blocks were busy");
   progress("a start during a transform captured into the other block; a start with both blocks busy was ignored");
 
-  // a twiddle write during a transform waits, and the running search keeps the old word
+  // write a twiddle during a transform
   apply_config("search_tone");
   search_start(count_before);
   stream_case_words(length, 0);
@@ -433,7 +490,7 @@ task automatic test_search();
   register_expect(TWIDDLE_ADDR, 32'h1, 32'hFF, "after the twiddle write");
   progress($sformatf("twiddle write during a transform acknowledged after %0d cycles, search unchanged", ack_cycles));
 
-  // the zeroed twiddle now changes the result, and restoring it brings the case back
+  // search with the zeroed twiddle, then restore it
   apply_config("search_tone");
   search_start(count_before);
   stream_case_words(length, 0);
@@ -444,7 +501,7 @@ task automatic test_search();
   register_write(TWIDDLE_DATA, twiddle_word(0));
   run_search_case("search_tone");
 
-  // a start with the search region closed is ignored, not deferred
+  // start with the search region closed
   apply_config("search_tone");
   set_gates(LANES | LOOP);
   register_read(SEARCH_COUNT, value);
@@ -458,7 +515,7 @@ task automatic test_search();
   progress("a start with the search region closed was ignored");
 endtask
 
-// gating: status reads with regions closed, drain and restart, closed-region writes
+// gating
 task automatic test_gating();
   logic [63:0] expected;
   logic [31:0] peak_bin, value, omega_status, rho_status, loop_status, offload_count;
@@ -470,7 +527,7 @@ task automatic test_gating();
   load_twiddles();
   set_gates(GATES_ALL);
 
-  // read the peak with the search region closed and the loop status with every region closed
+  // read status with regions closed
   run_search_case("search_tone");
   expected = load_expected("search_tone");
   set_gates(LANES | LOOP);
@@ -485,7 +542,7 @@ task automatic test_gating();
   set_gates(GATES_ALL);
   progress("status read within four cycles with the search region and then every region closed; regions reopened");
 
-  // close the lanes with in_valid high, and at each offset after it falls
+  // close the lanes at each offset
   carrier_follows_laser = 0;
   register_write(LOOP_GAINS, gains_word(3, 4, 4));
   omega = omega_of(1.3e6);
@@ -509,7 +566,7 @@ task automatic test_gating();
     samp_wait(20);
     set_gates(GATES_ALL);
 
-    // rho and omega equal their preloads after a load, and no stale word or error follows
+    // check the preloads after a load
     loop_load();
     loop_status_push(omega_status, rho_status, loop_status, offload_count);
     check(rho_status === RAMP_RHO, $sformatf("lanes closed at offset %0d: RHO_STATUS %0d after a load, preload %0d",
@@ -522,7 +579,7 @@ task automatic test_gating();
   end
   progress("lanes closed with in_valid high and at offsets 0 to 8: drained, no stale word, rho equal to its preload");
 
-  // a capture that can never complete: the close still finishes and the port stays usable
+  // close a capture that cannot complete
   expected = load_expected("search_tone");
   length = load_stream("search_tone", 0);
   case_compare = 0;
@@ -535,7 +592,7 @@ task automatic test_gating();
   register_expect(SEARCH_COUNT, {16'h0, count_before}, 32'hFFFF, "an aborted capture");
   run_search_case("search_tone");
 
-  // close every region in the middle of a capture with words flowing
+  // close every region mid-capture
   length = load_stream("search_tone", 0);
   apply_config("search_tone");
   search_start(count_before);
@@ -552,7 +609,7 @@ task automatic test_gating();
   register_expect(SEARCH_COUNT, 32'(count_before + 1), 32'hFFFF, "after a capture aborted by closing every region");
   progress("aborted captures reported nothing, and the next search used one whole block");
 
-  // preloads, gains and a load written to the closed loop region take effect when it opens
+  // write the closed loop region
   set_gates(LANES | SEARCH);
   register_write(LOOP_GAINS, gains_word(4, 6, 5));
   omega = omega_of(-2.1e6);
@@ -572,7 +629,7 @@ task automatic test_gating();
   stream_stop(LATENCY + 4);
   progress("gains and preloads written to the closed loop region took effect when it opened");
 
-  // search configuration written to the closed search region
+  // configure the closed search region
   expected = load_expected("search_window");
   length = load_stream("search_window", 0);
   set_gates(LANES | LOOP);
@@ -583,7 +640,7 @@ task automatic test_gating();
   search_wait(count_before, SEARCH_BOUND, "search_window configured while closed", completed);
   search_check(expected, "search_window configured while closed", peak_bin);
 
-  // every configuration register written with every region closed
+  // configure every closed region
   set_gates(GATES_NONE);
   register_write(LOCK_LEVEL, 32'd4000);
   register_write(OFFLOAD_THRESHOLD, 32'd123456);
@@ -599,7 +656,7 @@ task automatic test_gating();
   progress("configuration written to each closed region was acknowledged and took effect");
 endtask
 
-// boot: twiddles loaded while clk_samp is still in reset, and with the search region closed
+// boot
 task automatic test_boot();
   real release_ns;
   rst_samp_n = 0;
@@ -632,7 +689,7 @@ task automatic test_boot();
   run_search_case("search_tone");
   progress("twiddles written from clk_reg's reset on waited for clk_samp, and the search matched");
 
-  // spoil part of the store, then boot again and load it with the search region closed
+  // spoil the store and boot again
   for (int t = 0; t < 256; t += 16) begin
     register_write(TWIDDLE_ADDR, t);
     register_write(TWIDDLE_DATA, ~twiddle_word(t));
@@ -644,7 +701,7 @@ task automatic test_boot();
   progress("twiddles loaded with the search region closed, and the search matched");
 endtask
 
-// random state: random configuration, regions and traffic for a while
+// drive a random state
 task automatic random_traffic(input int cycles);
   logic [15:0] count_before;
   register_write(LOOP_GAINS, random_word());
@@ -672,7 +729,7 @@ task automatic random_traffic(input int cycles);
   samp_wait(cycles);
 endtask
 
-// a clk_samp write raised so that the first clk_reg edge after a reset samples it
+// write in the first cycle after a reset
 task automatic write_at_release(input logic [15:0] address, input logic [31:0] data, output int cycles);
   reg_write = 1;
   reg_addr = address;
@@ -683,13 +740,13 @@ task automatic write_at_release(input logic [15:0] address, input logic [31:0] d
   shadow_write(address, data);
 endtask
 
-// release resets a quarter period after a clk_reg edge
+// align to a clk_reg quarter period
 task automatic align_to_reg();
   @(posedge clk_reg);
   #(REG_PERIOD / 4.0);
 endtask
 
-// check the loop after a reset: abort any search, load, stream, exact outputs
+// check tracking after a reset
 task automatic check_tracking_after(input string context_text);
   set_gates(LANES | LOOP);
   loop_load();
@@ -699,7 +756,7 @@ task automatic check_tracking_after(input string context_text);
   progress($sformatf("%s: the loop tracked word for word after a LOOP_CTRL load", context_text));
 endtask
 
-// laser_offset moved only by the steps seen since a mark
+// check laser moves against strobed steps
 function automatic void check_laser_steps(input logic [19:0] start_value, input int up_before, input int down_before,
                                           input string context_text);
   int expected;
@@ -714,14 +771,14 @@ task automatic test_resets();
   logic [31:0] stored [0:63];
   logic [19:0] laser_before;
   logic [15:0] count_before;
-  int cycles, nominal, up_before, down_before, steps_before;
+  int cycles, span, up_before, down_before, steps_before;
   string names [0:3];
   power_up();
   load_twiddles();
   carrier_follows_laser = 0;
   names = '{"clk_samp", "clk_reg", "clk_tune", "all three"};
 
-  // a clk_samp reset in mid-traffic keeps the registers, the status, the laser and the twiddles
+  // reset clk_samp in mid-traffic
   random_traffic(1000 + random_below(2000));
   set_gates(LANES | LOOP);
   stream_stop(LATENCY + 4);
@@ -759,7 +816,7 @@ task automatic test_resets();
   run_search_case("search_tone");
   progress("clk_samp reset: registers, status, laser and twiddles kept, gains in effect without a rewrite");
 
-  // a clk_reg reset in mid-traffic closes the regions; a read held through it is served after the replay
+  // reset clk_reg in mid-traffic
   configure_tracking(1.7e6, 1000, 4096, 0);
   set_gates(GATES_ALL);
   loop_load();
@@ -786,7 +843,7 @@ task automatic test_resets();
   outputs_quiet = 1;
   samp_wait(200);
   stream_stop(LATENCY + 4);
-  // the replay closes the loop region, whose last push refills the loop status copies
+  // The replay closes the loop region, and its last push refills the loop status copies.
   for (int i = 0; i < 64; i++) begin
     if (register_kind(16'(i << 2)) != KIND_UNMAPPED && (i << 2) < OMEGA_STATUS) begin
       register_expect(16'(i << 2), i == (STATUS >> 2) ? 32'h3 : reset_value(16'(i << 2)), 32'hFFFF_FFFF,
@@ -798,7 +855,7 @@ task automatic test_resets();
   check_tracking_after("clk_reg reset");
   progress("clk_reg reset: held read served after the replay, registers at reset values, regions closed");
 
-  // a clk_tune reset clears the laser without a strobe; a preload raised at its end waits, then loads
+  // reset clk_tune, then preload
   laser_preload(laser_code_of(-3.0e9), -1);
   align_to_reg();
   rst_tune_n = 0;
@@ -813,7 +870,7 @@ task automatic test_resets();
   check(laser_offset == laser_code_of(-1.5e9), "a preload written at the end of a clk_tune reset did not load");
   progress("clk_tune reset: laser cleared without a strobe, the next preload loaded");
 
-  // offload steps resume after a clk_tune reset, from zero
+  // resume steps after a clk_tune reset
   configure_tracking(1.7e6, 10, 4096, 1);
   laser_step_sign = 1;
   set_gates(LANES | LOOP);
@@ -836,7 +893,7 @@ task automatic test_resets();
   laser_step_sign = 0;
   progress("offload steps resumed from zero after a clk_tune reset");
 
-  // each reset at its minimum length, alone and all together, from a random state
+  // reset at minimum length from random states
   for (int which = 0; which < 4; which++) begin
     random_traffic(500 + random_below(3000));
     laser_before = laser_offset;
@@ -871,57 +928,51 @@ task automatic test_resets();
   run_search_case("search_tone");
   progress("minimum-length resets from a random state: port, loop, laser and twiddles as specified");
 
-  // sweep each reset across a configuration write
+  // sweep resets across transfers
+  // Steps of 1 ns put the reset in every cycle of every clock that a transfer crosses.
   set_gates(GATES_ALL);
   register_write(OMEGA_PRELOAD_LO, 32'h1234_5678);
-  nominal = last_ack_cycles;
+  span = (last_ack_cycles + 2) * 5;
   for (int reset = 0; reset < 2; reset++) begin
-    for (int offset = 0; offset <= nominal + 1; offset++) begin
+    for (int offset = 0; offset <= span; offset++) begin
       sweep_config_write(reset, offset);
     end
   end
-  progress($sformatf("clk_samp and clk_reg resets at each of %0d cycles of a configuration write", nominal + 2));
+  progress($sformatf("clk_samp and clk_reg resets at each nanosecond of a configuration write (%0d ns)", span));
 
-  // sweep each reset across a status push
   set_gates(GATES_ALL);
   register_write(GATE_CTRL, {29'h0, LANES | SEARCH});
-  nominal = last_ack_cycles;
+  span = (last_ack_cycles + 2) * 5;
   for (int reset = 0; reset < 2; reset++) begin
-    for (int offset = 0; offset <= nominal + 1; offset++) begin
+    for (int offset = 0; offset <= span; offset++) begin
       sweep_status_push(reset, offset);
     end
   end
-  progress($sformatf("clk_samp and clk_reg resets at each of %0d cycles of a status push", nominal + 2));
+  progress($sformatf("clk_samp and clk_reg resets at each nanosecond of a status push (%0d ns)", span));
 
-  // sweep each reset across a laser preload
   laser_preload(laser_code_of(0.5e9), -1);
-  nominal = last_ack_cycles;
+  span = (last_ack_cycles + 2) * 5;
   for (int reset = 0; reset < 2; reset++) begin
-    for (int offset = 0; offset <= nominal + 1; offset++) begin
+    for (int offset = 0; offset <= span; offset++) begin
       sweep_laser_preload(reset, offset);
     end
   end
-  progress($sformatf("clk_reg and clk_tune resets at each of %0d cycles of a laser preload", nominal + 2));
+  progress($sformatf("clk_reg and clk_tune resets at each nanosecond of a laser preload (%0d ns)", span));
 endtask
 
-// hold a request until a reset at an offset, then finish the handshake; returns whether it was acknowledged first
-task automatic request_through_reset(input logic [15:0] address, input logic [31:0] data, input int offset,
+// hold a request through a reset
+task automatic request_through_reset(input logic [15:0] address, input logic [31:0] data, input int offset_ns,
                                      input bit samp, input bit register, input bit tune, output bit acked_first);
   int cycles;
   port_request(1, address, data);
-  @(posedge clk_reg);
   acked_first = 0;
-  for (int i = 0; i < offset; i++) begin
-    #(REG_PERIOD / 4.0);
-    acked_first = acked_first || reg_ack;
-    @(posedge clk_reg);
+  for (int step = 0; step < offset_ns; step++) begin
+    #(1.0);
+    if (!acked_first && reg_ack === 1'b1) begin
+      acked_first = 1;
+      reg_req = 0;
+    end
   end
-  #(REG_PERIOD / 4.0);
-  acked_first = acked_first || reg_ack;
-  if (acked_first) begin
-    reg_req = 0;
-  end
-  #(random_uniform() * REG_PERIOD * 0.5);
   pulse_resets(samp, register, tune, RESET_MINIMUM_NS);
   if (!acked_first) begin
     port_wait_ack(address, 0, ACK_HANG, cycles);
@@ -937,16 +988,16 @@ task automatic request_through_reset(input logic [15:0] address, input logic [31
   end
 endtask
 
-// a configuration write hit by a clk_samp (0) or clk_reg (1) reset at an offset
-task automatic sweep_config_write(input int reset, input int offset);
+// reset during a configuration write
+task automatic sweep_config_write(input int reset, input int offset_ns);
   logic [31:0] value, omega_status, rho_status, loop_status, offload_count;
   bit acked_first;
   string context_text;
-  context_text = $sformatf("%s reset %0d cycles into a configuration write", reset ? "clk_reg" : "clk_samp", offset);
+  context_text = $sformatf("%s reset %0d ns into a configuration write", reset ? "clk_reg" : "clk_samp", offset_ns);
   stream_stop(LATENCY + 4);
   set_gates(GATES_ALL);
   value = random_word();
-  request_through_reset(OMEGA_PRELOAD_LO, value, offset, reset == 0, reset == 1, 0, acked_first);
+  request_through_reset(OMEGA_PRELOAD_LO, value, offset_ns, reset == 0, reset == 1, 0, acked_first);
   wait_ready(4000.0, context_text);
   drops_allowed = 0;
   register_expect(OMEGA_PRELOAD_LO, shadow[OMEGA_PRELOAD_LO >> 2], 32'hFFFF_FFFF, context_text);
@@ -958,12 +1009,12 @@ task automatic sweep_config_write(input int reset, input int offset);
                   shadow[OMEGA_PRELOAD_LO >> 2]));
 endtask
 
-// a status push from a closing loop region hit by a clk_samp (0) or clk_reg (1) reset at an offset
-task automatic sweep_status_push(input int reset, input int offset);
+// reset during a status push
+task automatic sweep_status_push(input int reset, input int offset_ns);
   logic [31:0] omega_status, rho_status, loop_status, offload_count, old_omega, old_rho, new_omega, new_rho;
   bit acked_first;
   string context_text;
-  context_text = $sformatf("%s reset %0d cycles into a status push", reset ? "clk_reg" : "clk_samp", offset);
+  context_text = $sformatf("%s reset %0d ns into a status push", reset ? "clk_reg" : "clk_samp", offset_ns);
   stream_stop(LATENCY + 4);
   set_gates(GATES_ALL);
   register_write(OMEGA_PRELOAD_LO, random_word());
@@ -980,14 +1031,14 @@ task automatic sweep_status_push(input int reset, input int offset);
     old_rho = 0;
   end
 
-  // the push comes from closing the loop region
-  request_through_reset(GATE_CTRL, {29'h0, LANES | SEARCH}, offset, reset == 0, reset == 1, 0, acked_first);
+  // push by closing the loop
+  request_through_reset(GATE_CTRL, {29'h0, LANES | SEARCH}, offset_ns, reset == 0, reset == 1, 0, acked_first);
   wait_ready(4000.0, context_text);
   drops_allowed = 0;
   register_read(OMEGA_STATUS, omega_status);
   register_read(RHO_STATUS, rho_status);
 
-  // a push of the state that the clk_samp reset cleared is also whole
+  // A push of the state that a clk_samp reset cleared is also whole.
   check((omega_status === old_omega && rho_status === old_rho) ||
         (omega_status === new_omega && rho_status === new_rho) || (omega_status === 0 && rho_status === 0),
         $sformatf("%s: OMEGA_STATUS %h and RHO_STATUS %h are neither the old push (%h, %h) nor the new (%h, %h)",
@@ -995,20 +1046,20 @@ task automatic sweep_status_push(input int reset, input int offset);
   register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, context_text);
 endtask
 
-// a laser preload hit by a clk_reg (0) or clk_tune (1) reset at an offset
-task automatic sweep_laser_preload(input int reset, input int offset);
+// reset during a laser preload
+task automatic sweep_laser_preload(input int reset, input int offset_ns);
   logic [19:0] old_value, new_value;
   bit acked_first;
   string context_text;
-  context_text = $sformatf("%s reset %0d cycles into a laser preload", reset ? "clk_tune" : "clk_reg", offset);
+  context_text = $sformatf("%s reset %0d ns into a laser preload", reset ? "clk_tune" : "clk_reg", offset_ns);
   old_value = laser_offset;
   new_value = 20'(random_word());
 
-  // a preload lost with its acknowledge is served again, so it may be strobed twice
+  // A preload whose acknowledge a reset lost is served again, so it may be strobed twice.
   preload_pending.delete();
   preload_pending.push_back(new_value);
   preload_pending.push_back(new_value);
-  request_through_reset(LASER_PRELOAD, {12'h0, new_value}, offset, 0, reset == 0, reset == 1, acked_first);
+  request_through_reset(LASER_PRELOAD, {12'h0, new_value}, offset_ns, 0, reset == 0, reset == 1, acked_first);
   wait_ready(4000.0, context_text);
   drops_allowed = 0;
   repeat (3) @(posedge clk_tune);
@@ -1026,7 +1077,7 @@ task automatic sweep_laser_preload(input int reset, input int offset);
   register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, context_text);
 endtask
 
-// laser: offload through a clk_samp reset, laser settling, fades, two passes, clk_reg reset in a preload
+// laser
 task automatic test_laser();
   logic [31:0] peak_bin;
   logic [19:0] laser_before;
@@ -1035,7 +1086,7 @@ task automatic test_laser();
   power_up();
   load_twiddles();
 
-  // ramp through offload steps, pulse rst_samp_n at its minimum length, and go on
+  // step through a clk_samp reset
   laser_delay_ns = 100.0;
   laser_step_sign = 1;
   laser_preload(laser_code_of(WORKLOAD_LASER_HZ), -1);
@@ -1057,7 +1108,7 @@ task automatic test_laser();
   check_laser_steps(laser_before, up_before, down_before, "clk_samp reset during offload");
   drops_allowed = 0;
 
-  // the processor reloads the loop from its ephemeris
+  // reload the loop from the ephemeris
   stream_stop(LATENCY + 4);
   write_omega_preload(omega_of(carrier_frequency() + 0.3e6));
   loop_load();
@@ -1069,7 +1120,7 @@ task automatic test_laser();
   check_laser_steps(laser_before, up_before, down_before, "offload across a clk_samp reset");
   progress($sformatf("R4: %0d steps of one each, laser_offset kept through a clk_samp reset", laser_steps));
 
-  // laser settling of 1 us, with the offload walking the residual down through the threshold
+  // settle in 1 us, cross the threshold
   stream_stop(LATENCY + 4);
   laser_delay_ns = 1000.0;
   phase_error_max = 0.0;
@@ -1093,8 +1144,28 @@ task automatic test_laser();
   $display("FIGURE laser_phase_error_max_mrad %0.1f", 1000.0 * phase_error_max);
   progress($sformatf("R6: 1 us laser settling through the threshold, largest phase error %0.3f rad", phase_error_max));
 
-  // fades: no step while the samples stop or turn to noise
+  // settle in 100 us
+  stream_stop(LATENCY + 4);
+  laser_delay_ns = 100000.0;
+  phase_error_max = 0.0;
+  write_omega_preload(omega_of(carrier_frequency()));
   register_write(OFFLOAD_THRESHOLD, 1000);
+  steps_before = laser_steps;
+  loop_load();
+  model_active = 0;
+  stream_source = SOURCE_CARRIER;
+  wait_lock(20000.0, "laser R6, 100 us settling");
+  while (samp_cycle - last_load_cycle < 140000) begin
+    samp_wait(5000);
+    register_expect(LOOP_STATUS, 32'h1, 32'h1, "laser R6, 100 us settling");
+  end
+  check(laser_steps - steps_before >= 30, $sformatf("%0d steps in 140 us", laser_steps - steps_before));
+  phase_check = 0;
+  $display("FIGURE laser_slow_phase_error_max_mrad %0.1f", 1000.0 * phase_error_max);
+  progress($sformatf("R6: 100 us laser settling, %0d steps, largest phase error %0.3f rad", laser_steps - steps_before,
+                     phase_error_max));
+
+  // fade the samples
   laser_delay_ns = 100.0;
   wait_lock(20000.0, "before the fades");
   phase_check = 0;
@@ -1119,7 +1190,7 @@ task automatic test_laser();
   phase_check = 0;
   progress("fades: no offload step while samples were stopped or noise, steps resumed after");
 
-  // two passes back to back, the second about 8 GHz away
+  // run two passes 8 GHz apart
   set_gates(GATES_NONE);
   stream_stop(LATENCY + 4);
   register_write(OFFLOAD_CTRL, 0);
@@ -1149,8 +1220,8 @@ task automatic test_laser();
   stream_stop(LATENCY + 4);
   progress("R7: the second pass's preload reached laser_offset before its capture, first peak within one bin");
 
-  // a clk_reg reset during a laser preload leaves the old or the new value
-  for (int offset = 0; offset < 6; offset++) begin
+  // reset clk_reg during preloads
+  for (int offset = 0; offset < 60; offset += 7) begin
     sweep_laser_preload(0, offset);
   end
   progress("clk_reg resets during laser preloads left only old or new values on laser_offset");

@@ -77,7 +77,7 @@ module doppler_tracker_tb;
   `include "tb/bench_flows.svh"
   `include "tb/bench_tests.svh"
 
-  // read the run's options, then start the clocks
+  // read options, start clocks
   initial begin
     real value;
     if ($value$plusargs("period_ns=%f", value)) begin
@@ -92,7 +92,7 @@ module doppler_tracker_tb;
     random_state = seed * 7919 + 12345;
     carrier_random_state = seed * 104729 + 17;
 
-    // offset the clock phases by the seed so that no edges line up
+    // offset phases by the seed
     fork
       begin
         #(0.37);
@@ -138,7 +138,8 @@ module doppler_tracker_tb;
     endcase
   end
 
-  // run each test in a process of its own to keep the simulator's code for each one small
+  // run tests
+  // Each test has a process of its own because Verilator copies every task into its caller.
   initial begin
     wait (test_started);
     if (test_name == "workload") begin
