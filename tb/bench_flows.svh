@@ -22,13 +22,13 @@ function automatic void note_samp_reset();
 endfunction
 
 // wait for every domain
-// Reads may wait for a replay, so these have no time bound.
+// Reads may wait for a replay and, after a clk_reg reset, for its own synchronizer.
 task automatic wait_ready(input real limit_ns, input string context_text);
   logic [31:0] value;
   real start;
   start = $realtime;
   forever begin
-    port_access(0, STATUS, 32'h0, value, 0);
+    port_access(0, STATUS, 32'h0, value, ACK_READ_REPLAY);
     if (value == 32'h3) begin
       break;
     end

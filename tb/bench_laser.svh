@@ -14,6 +14,7 @@ int          laser_steps_down = 0;
 int          laser_last_step_cycle = -1;
 int          laser_preloads_seen = 0;
 logic [19:0] laser_last_preload = '0;
+real         laser_last_preload_ns = 0.0;
 logic [19:0] preload_pending [$];
 int          tune_reset_edges = 0;
 int          tune_reset_recent = 0;
@@ -26,6 +27,7 @@ endfunction
 // A later value that settles first wins, as the delay can change between values.
 int laser_orders = 0;
 int laser_settled_order = 0;
+bit laser_model_held = 0;
 
 task automatic laser_follow(input logic [19:0] value);
   real value_hz;
@@ -36,13 +38,26 @@ task automatic laser_follow(input logic [19:0] value);
   fork
     begin
       #(laser_delay_ns);
-      if (order > laser_settled_order) begin
+      if (order > laser_settled_order && !laser_model_held) begin
         laser_settled_order = order;
         laser_applied_hz = value_hz;
       end
     end
   join_none
 endtask
+
+// step with saturation
+function automatic logic [19:0] saturated_step(input logic [19:0] value, input bit up);
+  int sum;
+  sum = laser_signed(value) + (up ? LASER_STEP : -LASER_STEP);
+  if (sum > 524287) begin
+    sum = 524287;
+  end
+  if (sum < -524288) begin
+    sum = -524288;
+  end
+  return sum[19:0];
+endfunction
 
 // judge a strobed value
 function automatic bit laser_judge_strobe(input logic [19:0] value);
@@ -52,11 +67,16 @@ function automatic bit laser_judge_strobe(input logic [19:0] value);
       preload_pending.delete(i);
       laser_preloads_seen++;
       laser_last_preload = value;
+      laser_last_preload_ns = $realtime;
       return 1;
     end
   end
   delta = laser_signed(value - laser_previous);
-  if (delta != LASER_STEP && delta != -LASER_STEP) begin
+  if (value == saturated_step(laser_previous, 1)) begin
+    delta = 1;
+  end else if (value == saturated_step(laser_previous, 0)) begin
+    delta = -1;
+  end else begin
     fail($sformatf("laser_offset moved from %0d to %0d on a strobe: neither one offload step nor a written preload",
                    laser_signed(laser_previous), laser_signed(value)));
     return 0;
@@ -68,7 +88,7 @@ function automatic bit laser_judge_strobe(input logic [19:0] value);
     laser_steps_down++;
   end
   if (laser_step_sign != 0 && (delta > 0) != (laser_step_sign > 0)) begin
-    fail($sformatf("offload step of %0d against the sign of omega", delta));
+    fail($sformatf("offload step %s against the sign of omega", delta > 0 ? "up" : "down"));
   end
   if (laser_steps_forbidden) begin
     fail("offload step sent while the loop cannot be locked (fade or no samples)");
@@ -118,18 +138,17 @@ end
 // write a laser preload
 task automatic laser_preload(input logic [19:0] value, input int bound);
   int seen;
-  real limit;
   seen = laser_preloads_seen;
   preload_pending.push_back(value);
   register_write_bounded(LASER_PRELOAD, {12'h0, value}, bound);
-  limit = $realtime + 3.0 * TUNE_PERIOD;
-  while (laser_preloads_seen == seen && $realtime < limit) begin
-    @(posedge clk_tune);
-  end
-  #(TUNE_PERIOD / 4.0);
+
+  // the strobe comes two to three clk_reg cycles ahead of reg_ack
   if (laser_preloads_seen == seen || laser_last_preload != value) begin
-    fail($sformatf("LASER_PRELOAD %0d was acknowledged but not strobed onto laser_offset within two clk_tune cycles",
-                   laser_signed(value)));
+    fail($sformatf("LASER_PRELOAD %0d was acknowledged before it was strobed onto laser_offset", laser_signed(value)));
     preload_pending.delete();
+  end else if (last_ack_ns - laser_last_preload_ns < REG_PERIOD - 1.0 ||
+               last_ack_ns - laser_last_preload_ns > 4.0 * REG_PERIOD) begin
+    fail($sformatf("LASER_PRELOAD strobed %0.1f ns before reg_ack, the interface gives two to three clk_reg cycles",
+                   last_ack_ns - laser_last_preload_ns));
   end
 endtask

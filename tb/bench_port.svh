@@ -31,6 +31,8 @@ localparam logic [31:0] ID_VALUE = 32'h7D0C0001;
 
 // acknowledge bounds, clk_reg cycles
 localparam int ACK_READ = 4;
+localparam int ACK_READ_REPLAY = 4 + 160 + 4;
+localparam int ACK_AFTER_RESET = ACK_SAMP + 160 + 16;
 localparam int ACK_SAMP = 40;
 localparam int ACK_CLOSE_LOOP = 160;
 localparam int ACK_LASER = 16;
@@ -40,6 +42,7 @@ localparam int ACK_FALL_HANG = 64;
 // expected register file
 logic [31:0] shadow [0:63];
 int          last_ack_cycles = 0;
+real         last_ack_ns = 0.0;
 bit          port_armed = 0;
 real         last_request_ns = 0.0;
 
@@ -200,6 +203,7 @@ task automatic port_wait_ack(input logic [15:0] address, input int bound, input 
     cycles++;
   end
   last_ack_cycles = cycles;
+  last_ack_ns = $realtime;
   if (bound > 0 && cycles > bound) begin
     fail($sformatf("reg_ack for %s after %0d clk_reg cycles, bound %0d", register_name(address), cycles, bound));
   end

@@ -307,7 +307,7 @@ task automatic test_registers();
   // access during a clk_samp reset
   note_samp_reset();
   rst_samp_n = 0;
-  register_wait(STATUS, 32'h2, 32'h7, 400.0, "clk_samp in reset", value);
+  register_wait(STATUS, 32'h6, 32'hFFFF_FFFF, 400.0, "clk_samp in reset", value);
   register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "clk_samp in reset");
   register_write(TWIDDLE_ADDR, 32'h10);
   laser_preload(20'h12345, -1);
@@ -322,7 +322,7 @@ task automatic test_registers();
 
   // access during a clk_tune reset
   rst_tune_n = 0;
-  register_wait(STATUS, 32'h1, 32'h7, 400.0, "clk_tune in reset", value);
+  register_wait(STATUS, 32'h1, 32'hFFFF_FFFF, 400.0, "clk_tune in reset", value);
   register_write(GATE_CTRL, 32'h7);
   register_write(GATE_CTRL, 32'h0);
   #(200.0);
@@ -680,7 +680,7 @@ task automatic test_boot();
     end
   join_none
   repeat (8) @(posedge clk_reg);
-  register_expect(STATUS, 32'h2, 32'hFFFF_FFFB, "clk_samp held in reset");
+  register_expect(STATUS, 32'h6, 32'hFFFF_FFFF, "clk_samp held in reset");
   load_twiddles_bounded(0);
   check($realtime > release_ns, "twiddle writes were acknowledged while clk_samp was in reset");
   wait_ready(4000.0, "boot");
@@ -735,7 +735,7 @@ task automatic write_at_release(input logic [15:0] address, input logic [31:0] d
   reg_addr = address;
   reg_wdata = data;
   reg_req = 1;
-  port_wait_ack(address, 0, ACK_HANG, cycles);
+  port_wait_ack(address, ACK_AFTER_RESET, ACK_HANG, cycles);
   port_release(1, address, data);
   shadow_write(address, data);
 endtask
@@ -799,7 +799,7 @@ task automatic test_resets();
   down_before = laser_steps_down;
   align_to_reg();
   pulse_resets(1, 0, 0, RESET_MINIMUM_NS + random_below(40));
-  register_expect_bounded(ID, ID_VALUE, 32'hFFFF_FFFF, 0, "first cycle after a clk_samp reset");
+  register_expect_bounded(ID, ID_VALUE, 32'hFFFF_FFFF, ACK_READ_REPLAY, "first cycle after a clk_samp reset");
   wait_ready(4000.0, "after a clk_samp reset");
   for (int i = 0; i < 64; i++) begin
     if (register_kind(16'(i << 2)) == KIND_SAMP_RW) begin
@@ -836,7 +836,7 @@ task automatic test_resets();
   #(REG_PERIOD / 4.0);
   rst_reg_n = 1;
   shadow_reset();
-  port_wait_ack(ID, 0, ACK_HANG, cycles);
+  port_wait_ack(ID, ACK_READ_REPLAY + 16, ACK_HANG, cycles);
   check(reg_rdata === ID_VALUE, $sformatf("a read held through a clk_reg reset returned %h", reg_rdata));
   port_release(0, ID, reg_rdata);
   samp_wait(16);
@@ -975,7 +975,7 @@ task automatic request_through_reset(input logic [15:0] address, input logic [31
   end
   pulse_resets(samp, register, tune, RESET_MINIMUM_NS);
   if (!acked_first) begin
-    port_wait_ack(address, 0, ACK_HANG, cycles);
+    port_wait_ack(address, ACK_AFTER_RESET, ACK_HANG, cycles);
     port_release(1, address, data);
     shadow_write(address, data);
   end else begin
@@ -1189,6 +1189,15 @@ task automatic test_laser();
   wait_steps(laser_steps + 1, 2 * 4096 + 500, "after the fades");
   phase_check = 0;
   progress("fades: no offload step while samples were stopped or noise, steps resumed after");
+
+  // saturate the laser offset, the modelled laser held where it is
+  laser_model_held = 1;
+  laser_preload(20'd524280, -1);
+  wait_steps(laser_steps + 2, 2 * 4096 + 500, "steps into the laser offset's limit");
+  check(laser_signed(laser_offset) == 524287, $sformatf("laser_offset %0d after steps past its limit",
+                                                        laser_signed(laser_offset)));
+  laser_model_held = 0;
+  progress("steps saturated laser_offset at 524287");
 
   // run two passes 8 GHz apart
   set_gates(GATES_NONE);
