@@ -56,43 +56,69 @@ module butterfly (
     difference_1 <= twiddle_difference;
   end
 
-  // Stage 2: split each product at its second operand
+  // Stage 2: the three products in carry-save form
   // m1 = wr (x + y), m2 = y (wr + wi), m3 = x (wi - wr)
-  wire signed [25:0] m1_low  = $signed(z_1) * $signed({1'b0, wr_1[7:0]});
-  wire signed [24:0] m1_high = $signed(z_1) * $signed(wr_1[15:8]);
-  wire signed [25:0] m2_low  = $signed(y_1) * $signed({1'b0, sum_1[8:0]});
-  wire signed [23:0] m2_high = $signed(y_1) * $signed(sum_1[16:9]);
-  wire signed [25:0] m3_low  = $signed(x_1) * $signed({1'b0, difference_1[8:0]});
-  wire signed [23:0] m3_high = $signed(x_1) * $signed(difference_1[16:9]);
+  wire [33:0] m1_sum;
+  wire [33:0] m1_carry;
+  wire [33:0] m2_sum;
+  wire [33:0] m2_carry;
+  wire [33:0] m3_sum;
+  wire [33:0] m3_carry;
+
+  booth_multiplier #(
+    .A_WIDTH (18),
+    .B_WIDTH (16),
+    .WIDTH   (34)
+  ) u_m1 (
+    .multiplicand (z_1),
+    .multiplier   (wr_1),
+    .sum          (m1_sum),
+    .carry        (m1_carry)
+  );
+
+  booth_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (17),
+    .WIDTH   (34)
+  ) u_m2 (
+    .multiplicand (y_1),
+    .multiplier   (sum_1),
+    .sum          (m2_sum),
+    .carry        (m2_carry)
+  );
+
+  booth_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (17),
+    .WIDTH   (34)
+  ) u_m3 (
+    .multiplicand (x_1),
+    .multiplier   (difference_1),
+    .sum          (m3_sum),
+    .carry        (m3_carry)
+  );
 
   reg [31:0] upper_2;
-  reg [25:0] m1_low_2;
-  reg [24:0] m1_high_2;
-  reg [25:0] m2_low_2;
-  reg [23:0] m2_high_2;
-  reg [25:0] m3_low_2;
-  reg [23:0] m3_high_2;
+  reg [33:0] m1_sum_2;
+  reg [33:0] m1_carry_2;
+  reg [33:0] m2_sum_2;
+  reg [33:0] m2_carry_2;
+  reg [33:0] m3_sum_2;
+  reg [33:0] m3_carry_2;
 
   always @(posedge clk) begin
     upper_2 <= upper_1;
-    m1_low_2 <= m1_low;
-    m1_high_2 <= m1_high;
-    m2_low_2 <= m2_low;
-    m2_high_2 <= m2_high;
-    m3_low_2 <= m3_low;
-    m3_high_2 <= m3_high;
+    m1_sum_2 <= m1_sum;
+    m1_carry_2 <= m1_carry;
+    m2_sum_2 <= m2_sum;
+    m2_carry_2 <= m2_carry;
+    m3_sum_2 <= m3_sum;
+    m3_carry_2 <= m3_carry;
   end
 
   // Stage 3: real = m1 - m2, imaginary = m1 + m3, rounded at bit 16
-  wire [33:0] m1_low_wide  = {{8{m1_low_2[25]}}, m1_low_2};
-  wire [33:0] m1_high_wide = {{1{m1_high_2[24]}}, m1_high_2, 8'd0};
-  wire [33:0] m2_low_wide  = {{8{m2_low_2[25]}}, m2_low_2};
-  wire [33:0] m2_high_wide = {{1{m2_high_2[23]}}, m2_high_2, 9'd0};
-  wire [33:0] m3_low_wide  = {{8{m3_low_2[25]}}, m3_low_2};
-  wire [33:0] m3_high_wide = {{1{m3_high_2[23]}}, m3_high_2, 9'd0};
-
-  wire [33:0] real_sum = m1_low_wide + m1_high_wide - m2_low_wide - m2_high_wide + 34'd32768;
-  wire [33:0] imaginary_sum = m1_low_wide + m1_high_wide + m3_low_wide + m3_high_wide + 34'd32768;
+  wire [33:0] real_sum = m1_sum_2 + m1_carry_2 - m2_sum_2 - m2_carry_2 + 34'd32768;
+  wire [33:0] imaginary_sum = m1_sum_2 + m1_carry_2 + m3_sum_2 + m3_carry_2 + 34'd32768;
 
   reg [17:0] real_3;
   reg [17:0] imaginary_3;

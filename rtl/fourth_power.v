@@ -53,37 +53,54 @@ module fourth_power (
     end
   end
 
-  // Stage 3: split each product at its second operand
-  wire signed [25:0] p1_low  = $signed(first_2) * $signed({1'b0, second_2[8:0]});
-  wire signed [23:0] p1_high = $signed(first_2) * $signed(second_2[16:9]);
-  wire signed [23:0] p2_low  = $signed(third_2) * $signed({1'b0, fourth_2[7:0]});
-  wire signed [23:0] p2_high = $signed(third_2) * $signed(fourth_2[15:8]);
+  // Stage 3: both products in carry-save form
+  wire [31:0] p1_sum;
+  wire [31:0] p1_carry;
+  wire [31:0] p2_sum;
+  wire [31:0] p2_carry;
 
-  reg [25:0] p1_low_3;
-  reg [23:0] p1_high_3;
-  reg [23:0] p2_low_3;
-  reg [23:0] p2_high_3;
+  booth_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (17),
+    .WIDTH   (32)
+  ) u_first (
+    .multiplicand (first_2),
+    .multiplier   (second_2),
+    .sum          (p1_sum),
+    .carry        (p1_carry)
+  );
+
+  booth_multiplier #(
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .WIDTH   (32)
+  ) u_second (
+    .multiplicand (third_2),
+    .multiplier   (fourth_2),
+    .sum          (p2_sum),
+    .carry        (p2_carry)
+  );
+
+  reg [31:0] p1_sum_3;
+  reg [31:0] p1_carry_3;
+  reg [31:0] p2_sum_3;
+  reg [31:0] p2_carry_3;
   reg        magnitude_3;
 
   always @(posedge clk) begin
     magnitude_3 <= magnitude_2;
-    p1_low_3 <= p1_low;
-    p1_high_3 <= p1_high;
-    p2_low_3 <= p2_low;
-    p2_high_3 <= p2_high;
+    p1_sum_3 <= p1_sum;
+    p1_carry_3 <= p1_carry;
+    p2_sum_3 <= p2_sum;
+    p2_carry_3 <= p2_carry;
   end
 
   // Stage 4: round x^4 to 16 bits, or add the two squares
   // The rounded fourth power never leaves 16 bits, so it needs no saturation.
-  wire [31:0] p1_low_wide  = {{6{p1_low_3[25]}}, p1_low_3};
-  wire [31:0] p1_high_wide = {p1_high_3[22:0], 9'd0};
-  wire [31:0] p2_low_wide  = {{8{p2_low_3[23]}}, p2_low_3};
-  wire [31:0] p2_high_wide = {p2_high_3, 8'd0};
-
-  wire [31:0] real_sum = p1_low_wide + p1_high_wide
-                       + (magnitude_3 ? p2_low_wide : 32'd16384)
-                       + (magnitude_3 ? p2_high_wide : 32'd0);
-  wire [28:0] imaginary_sum = p2_low_wide[28:0] + p2_high_wide[28:0] + 29'd4096;
+  wire [31:0] real_sum = p1_sum_3 + p1_carry_3
+                       + (magnitude_3 ? p2_sum_3 : 32'd16384)
+                       + (magnitude_3 ? p2_carry_3 : 32'd0);
+  wire [28:0] imaginary_sum = p2_sum_3[28:0] + p2_carry_3[28:0] + 29'd4096;
 
   always @(posedge clk) begin
     if (magnitude_3) begin
