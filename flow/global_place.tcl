@@ -11,5 +11,23 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Move every SLVT cell to LVT and let timing repair bring back SLVT only where a path needs it.
+# Synthesis maps over a third of the cells to SLVT, far past the 28% limit, and LVT shares their footprints.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} {
+    set lvt [$db findMaster ${stem}L]
+    if {$lvt ne "NULL"} {
+      $inst swapMaster $lvt
+      incr swapped
+    }
+  }
+}
+puts "global place: moved $swapped SLVT cells to LVT"
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+
 write_db $::env(STAGE_OUT)
 puts "global place: wrote $::env(STAGE_OUT)"

@@ -32,7 +32,7 @@ set tap_distance 25
 
 # Clock trunk
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_spacing 40.0
+set trunk_spacing 90.0
 set clock_wire_layer M5
 
 # Routing
