@@ -3,6 +3,10 @@
 include = "signoff/doppler_tracker.limits.toml"
 design = "design.json"
 
+# Database to judge, by its stage name under build/flow/db
+[vars]
+stage = "final"
+
 # Modes
 [[mode]]
 name = "func"
@@ -28,7 +32,7 @@ role = "fast"
 # Views
 [files]
 synth = "build/flow/results/asap7/doppler_tracker/base/1_2_yosys.v"
-odb = "build/flow/db/final.odb"
+odb = "build/flow/db/$stage.odb"
 gds = "build/flow/db/final.gds"
 
 # SRAMs, with the project's own models
@@ -87,71 +91,120 @@ sources.VDD = [
   ["M7", 9.160, 45.000],
   ["M7", 9.160, 65.000],
   ["M7", 9.160, 85.000],
+  ["M7", 9.160, 105.000],
+  ["M7", 9.160, 125.000],
   ["M7", 19.160, 5.000],
   ["M7", 19.160, 25.000],
   ["M7", 19.160, 45.000],
   ["M7", 19.160, 65.000],
   ["M7", 19.160, 85.000],
+  ["M7", 19.160, 105.000],
+  ["M7", 19.160, 125.000],
   ["M7", 29.160, 5.000],
   ["M7", 29.160, 25.000],
   ["M7", 29.160, 45.000],
   ["M7", 29.160, 65.000],
   ["M7", 29.160, 85.000],
+  ["M7", 29.160, 105.000],
+  ["M7", 29.160, 125.000],
   ["M7", 39.160, 5.000],
   ["M7", 39.160, 25.000],
   ["M7", 39.160, 45.000],
   ["M7", 39.160, 65.000],
   ["M7", 39.160, 85.000],
+  ["M7", 39.160, 105.000],
+  ["M7", 39.160, 125.000],
   ["M7", 49.160, 5.000],
   ["M7", 49.160, 25.000],
   ["M7", 49.160, 45.000],
   ["M7", 49.160, 65.000],
   ["M7", 49.160, 85.000],
+  ["M7", 49.160, 105.000],
+  ["M7", 49.160, 125.000],
   ["M7", 59.160, 5.000],
   ["M7", 59.160, 25.000],
   ["M7", 59.160, 45.000],
   ["M7", 59.160, 65.000],
   ["M7", 59.160, 85.000],
+  ["M7", 59.160, 105.000],
+  ["M7", 59.160, 125.000],
   ["M7", 69.160, 5.000],
   ["M7", 69.160, 25.000],
   ["M7", 69.160, 45.000],
   ["M7", 69.160, 65.000],
   ["M7", 69.160, 85.000],
+  ["M7", 69.160, 105.000],
+  ["M7", 69.160, 125.000],
   ["M7", 79.160, 5.000],
   ["M7", 79.160, 25.000],
   ["M7", 79.160, 45.000],
   ["M7", 79.160, 65.000],
   ["M7", 79.160, 85.000],
+  ["M7", 79.160, 105.000],
+  ["M7", 79.160, 125.000],
   ["M7", 89.160, 5.000],
   ["M7", 89.160, 25.000],
   ["M7", 89.160, 45.000],
   ["M7", 89.160, 65.000],
   ["M7", 89.160, 85.000],
+  ["M7", 89.160, 105.000],
+  ["M7", 89.160, 125.000],
   ["M7", 99.160, 5.000],
   ["M7", 99.160, 25.000],
   ["M7", 99.160, 45.000],
   ["M7", 99.160, 65.000],
   ["M7", 99.160, 85.000],
+  ["M7", 99.160, 105.000],
+  ["M7", 99.160, 125.000],
   ["M7", 109.160, 5.000],
   ["M7", 109.160, 25.000],
   ["M7", 109.160, 45.000],
   ["M7", 109.160, 65.000],
   ["M7", 109.160, 85.000],
+  ["M7", 109.160, 105.000],
+  ["M7", 109.160, 125.000],
   ["M7", 119.160, 5.000],
   ["M7", 119.160, 25.000],
   ["M7", 119.160, 45.000],
   ["M7", 119.160, 65.000],
   ["M7", 119.160, 85.000],
+  ["M7", 119.160, 105.000],
+  ["M7", 119.160, 125.000],
   ["M7", 129.160, 5.000],
   ["M7", 129.160, 25.000],
   ["M7", 129.160, 45.000],
   ["M7", 129.160, 65.000],
   ["M7", 129.160, 85.000],
+  ["M7", 129.160, 105.000],
+  ["M7", 129.160, 125.000],
   ["M7", 139.160, 5.000],
   ["M7", 139.160, 25.000],
   ["M7", 139.160, 45.000],
   ["M7", 139.160, 65.000],
   ["M7", 139.160, 85.000],
+  ["M7", 139.160, 105.000],
+  ["M7", 139.160, 125.000],
+  ["M7", 149.160, 5.000],
+  ["M7", 149.160, 25.000],
+  ["M7", 149.160, 45.000],
+  ["M7", 149.160, 65.000],
+  ["M7", 149.160, 85.000],
+  ["M7", 149.160, 105.000],
+  ["M7", 149.160, 125.000],
+  ["M7", 159.160, 5.000],
+  ["M7", 159.160, 25.000],
+  ["M7", 159.160, 45.000],
+  ["M7", 159.160, 65.000],
+  ["M7", 159.160, 85.000],
+  ["M7", 159.160, 105.000],
+  ["M7", 159.160, 125.000],
+  ["M7", 169.160, 5.000],
+  ["M7", 169.160, 25.000],
+  ["M7", 169.160, 45.000],
+  ["M7", 169.160, 65.000],
+  ["M7", 169.160, 85.000],
+  ["M7", 169.160, 105.000],
+  ["M7", 169.160, 125.000],
 ]
 sources.VSS = [
   ["M7", 4.160, 15.000],
@@ -159,70 +212,102 @@ sources.VSS = [
   ["M7", 4.160, 55.000],
   ["M7", 4.160, 75.000],
   ["M7", 4.160, 95.000],
+  ["M7", 4.160, 115.000],
   ["M7", 14.160, 15.000],
   ["M7", 14.160, 35.000],
   ["M7", 14.160, 55.000],
   ["M7", 14.160, 75.000],
   ["M7", 14.160, 95.000],
+  ["M7", 14.160, 115.000],
   ["M7", 24.160, 15.000],
   ["M7", 24.160, 35.000],
   ["M7", 24.160, 55.000],
   ["M7", 24.160, 75.000],
   ["M7", 24.160, 95.000],
+  ["M7", 24.160, 115.000],
   ["M7", 34.160, 15.000],
   ["M7", 34.160, 35.000],
   ["M7", 34.160, 55.000],
   ["M7", 34.160, 75.000],
   ["M7", 34.160, 95.000],
+  ["M7", 34.160, 115.000],
   ["M7", 44.160, 15.000],
   ["M7", 44.160, 35.000],
   ["M7", 44.160, 55.000],
   ["M7", 44.160, 75.000],
   ["M7", 44.160, 95.000],
+  ["M7", 44.160, 115.000],
   ["M7", 54.160, 15.000],
   ["M7", 54.160, 35.000],
   ["M7", 54.160, 55.000],
   ["M7", 54.160, 75.000],
   ["M7", 54.160, 95.000],
+  ["M7", 54.160, 115.000],
   ["M7", 64.160, 15.000],
   ["M7", 64.160, 35.000],
   ["M7", 64.160, 55.000],
   ["M7", 64.160, 75.000],
   ["M7", 64.160, 95.000],
+  ["M7", 64.160, 115.000],
   ["M7", 74.160, 15.000],
   ["M7", 74.160, 35.000],
   ["M7", 74.160, 55.000],
   ["M7", 74.160, 75.000],
   ["M7", 74.160, 95.000],
+  ["M7", 74.160, 115.000],
   ["M7", 84.160, 15.000],
   ["M7", 84.160, 35.000],
   ["M7", 84.160, 55.000],
   ["M7", 84.160, 75.000],
   ["M7", 84.160, 95.000],
+  ["M7", 84.160, 115.000],
   ["M7", 94.160, 15.000],
   ["M7", 94.160, 35.000],
   ["M7", 94.160, 55.000],
   ["M7", 94.160, 75.000],
   ["M7", 94.160, 95.000],
+  ["M7", 94.160, 115.000],
   ["M7", 104.160, 15.000],
   ["M7", 104.160, 35.000],
   ["M7", 104.160, 55.000],
   ["M7", 104.160, 75.000],
   ["M7", 104.160, 95.000],
+  ["M7", 104.160, 115.000],
   ["M7", 114.160, 15.000],
   ["M7", 114.160, 35.000],
   ["M7", 114.160, 55.000],
   ["M7", 114.160, 75.000],
   ["M7", 114.160, 95.000],
+  ["M7", 114.160, 115.000],
   ["M7", 124.160, 15.000],
   ["M7", 124.160, 35.000],
   ["M7", 124.160, 55.000],
   ["M7", 124.160, 75.000],
   ["M7", 124.160, 95.000],
+  ["M7", 124.160, 115.000],
   ["M7", 134.160, 15.000],
   ["M7", 134.160, 35.000],
   ["M7", 134.160, 55.000],
   ["M7", 134.160, 75.000],
   ["M7", 134.160, 95.000],
+  ["M7", 134.160, 115.000],
+  ["M7", 144.160, 15.000],
+  ["M7", 144.160, 35.000],
+  ["M7", 144.160, 55.000],
+  ["M7", 144.160, 75.000],
+  ["M7", 144.160, 95.000],
+  ["M7", 144.160, 115.000],
+  ["M7", 154.160, 15.000],
+  ["M7", 154.160, 35.000],
+  ["M7", 154.160, 55.000],
+  ["M7", 154.160, 75.000],
+  ["M7", 154.160, 95.000],
+  ["M7", 154.160, 115.000],
+  ["M7", 164.160, 15.000],
+  ["M7", 164.160, 35.000],
+  ["M7", 164.160, 55.000],
+  ["M7", 164.160, 75.000],
+  ["M7", 164.160, 95.000],
+  ["M7", 164.160, 115.000],
 ]
 
