@@ -163,7 +163,7 @@ The register port is a four-phase handshake on clk_reg. You raise
 ``reg_req`` with ``reg_write``, ``reg_addr`` and (for a write) ``reg_wdata``
 stable, and hold all of them until ``reg_ack`` is high. For a read,
 ``reg_rdata`` is valid while ``reg_ack`` is high. You then drop ``reg_req``,
-and the block drops ``reg_ack`` on a later clk_reg edge. You must not raise
+and the block drops ``reg_ack`` within 4 clk_reg cycles. You must not raise
 ``reg_req`` again until ``reg_ack`` is low. Only one access is in flight at a
 time, so a write is complete, in the sense given for its register, when its
 acknowledge rises.
@@ -192,7 +192,8 @@ acknowledge rises.
 Reads never wait on clk_samp or clk_tune: every read is answered from
 registers in the clk_reg domain. Only the configuration replay after a reset
 delays them. Addresses not in the map read as zero and
-ignore writes, and are acknowledged like clk_reg registers.
+ignore writes, and are acknowledged like clk_reg registers. So are writes to
+read-only registers, which change nothing.
 
 Register map
 ------------
@@ -412,8 +413,9 @@ Requests that meet
      - The write waits until the transform has read its last twiddle, is
        then written, and is acknowledged. The running search uses the old
        word throughout.
-   * - ``TWIDDLE_DATA`` write while a capture runs but no transform
-     - Written at once.
+   * - ``TWIDDLE_DATA`` write while a capture runs, or while a search is in
+       its load phase before the first pass
+     - Written at once. A search in its load phase uses the new word.
    * - A write while an earlier write to the same register is in transfer
      - Cannot occur: the port holds one access, and a write is acknowledged
        only once complete.
@@ -451,5 +453,13 @@ Requests that meet
        writes of reg and tune registers are served as usual.
    * - ``LASER_PRELOAD`` during ``rst_tune_n``
      - Not acknowledged until clk_tune is ready, then loaded.
+   * - ``rst_tune_n`` asserted while a preload is in transfer
+     - The laser port either took the value (and strobed it) before its reset
+       cleared it, or drops the transfer and takes it once ready. The write
+       is acknowledged once clk_tune is ready; ``laser_offset`` is then the
+       preload or zero, never another value.
+   * - Loop status copies after ``rst_reg_n``
+     - Cleared by the reset, then refreshed by the push of the loop region's
+       close that the replay of ``GATE_CTRL`` causes.
    * - Samples while ``rst_samp_n`` is asserted or the lanes are closed
      - Dropped; ``out_valid`` stays low.

@@ -312,7 +312,9 @@ since the last step (or since the region was opened or loaded), and no step
 is in transfer. The interval and the 4,096-cycle status period count only
 cycles in which the loop region runs.
 The step has the sign of omega: the laser offset moves by +16 LSB
-(244.1 kHz) when omega is positive. The NCO is not compensated: the loop
+(244.1 kHz) when omega is positive. A rise of ``laser_offset`` raises the
+local oscillator, which lowers the offset seen at the input by the same
+frequency. The NCO is not compensated: the loop
 absorbs each step as a frequency step of 244 kHz, which leaves a phase error
 of about 0.06 rad at 2 MHz loop bandwidth.
 
