@@ -122,8 +122,8 @@ module fft_control #(
   assign load_read = state == LOAD;
   assign load_group = step;
 
-  // Hold the twiddle reads off TWIDDLE_DATA loads from shortly before pass 0
-  // until the last twiddle read, with margin for the gate controller's response.
+  // Raise twiddle_busy 16 cycles before the first twiddle read and hold it until
+  // the last, so that a TWIDDLE_DATA load released just before still lands first.
   reg issue_valid;
 
   always @(posedge clk) begin
@@ -198,7 +198,7 @@ module fft_control #(
     end
   endgenerate
 
-  // Pass pipeline valid bits, index = cycles after the sequence
+  // Pass pipeline valid bits, indexed by cycles after the sequence
   // 2 bank read, 3 macro, 4 read register, 5 to 7 butterfly stages
   reg [7:2] pass_valid;
 
@@ -268,7 +268,7 @@ module fft_control #(
     pair_second <= select_step[0];
   end
 
-  // Load pipeline valid bits, index = cycles after the sequence
+  // Load pipeline valid bits, indexed by cycles after the sequence
   // 1 capture read, 2 macro, 3 read register, 4 samples, 5 to 8 fourth power
   reg [8:1] load_valid;
   reg [8:0] load_write_group;

@@ -35,7 +35,8 @@ module search_region #(
 
   localparam LANES = 2 * BUTTERFLIES;
 
-  // An abort or an opening clears every control state except the status push.
+  // An abort or an opening clears the capture, transform and peak control.
+  // A push in progress finishes after an abort, and only an opening clears it.
   wire control_reset = rst || search_clear || search_abort;
 
   wire start = cfg_load && cfg_addr == 6'h0A && cfg_data[0];
