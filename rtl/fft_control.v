@@ -65,7 +65,8 @@ module fft_control #(
 
   // Sequence
   // The gap cycle after the load keeps the last load writes, which take two
-  // cycles longer than a butterfly, off the bank write ports of pass 0.
+  // cycles longer than a butterfly, off the bank write ports of pass 0, and
+  // lets a late TWIDDLE_DATA load through before the first twiddle read.
   reg [2:0] state;
   reg [3:0] pass;
   reg [8:0] step;
@@ -122,15 +123,16 @@ module fft_control #(
   assign load_read = state == LOAD;
   assign load_group = step;
 
-  // Raise twiddle_busy 16 cycles before the first twiddle read and hold it until
-  // the last, so that a TWIDDLE_DATA load released just before still lands first.
+  // Raise twiddle_busy as the load phase ends and hold it until the last
+  // twiddle read. A TWIDDLE_DATA load that the gate controller released in the
+  // last load cycle reaches the store in the gap, ahead of the first read.
   reg issue_valid;
 
   always @(posedge clk) begin
     if (rst) begin
       twiddle_busy <= 1'b0;
     end else begin
-      twiddle_busy <= (state == LOAD && step >= LAST_GROUP - 15) || state == GAP ||
+      twiddle_busy <= (state == LOAD && step == LAST_GROUP) || state == GAP ||
                       state == PASS || issue_valid;
     end
   end
