@@ -62,14 +62,15 @@ proc snake {members} {
   return [lmap pair [concat $west $east] {lindex $pair 0}]
 }
 
-# Move a synchronizer's first stage off the end of a chain
+# End each chain on a flop that is not a synchronizer's first stage
 proc safe_end {chain} {
-  set last [lindex $chain end]
-  set name [string map {\\ ""} [$last getName]]
-  if {[string match {*/stage\[0\]*} $name] && [llength $chain] > 1} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set name [string map {\\ ""} [[lindex $chain $index] getName]]
+    if {![string match {*/stage\[0\]*} $name]} {
+      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+    }
   }
-  return $chain
+  error "scan stitch: every flop of a chain is a synchronizer's first stage"
 }
 
 # Plan the chains: 16 on clk_samp, one on clk_reg and one on clk_tune

@@ -225,6 +225,7 @@ proc sinks {net} {
   return $found
 }
 set chains 0
+set bad_ends {}
 set on_chain {}
 set scan_flops 0
 foreach inst [$placed getInsts] {
@@ -253,6 +254,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
       set inst [$sink getInst]
       if {[string match SDF* [[$inst getMaster] getName]] && [[$sink getMTerm] getName] eq "SI"} {
         set next [[$inst findITerm QN] getNet]
+        set last [string map {\\ ""} [$inst getName]]
         incr length
         dict set on_chain [$inst getName] 1
       }
@@ -265,9 +267,13 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   if {$complete && $length > 0} {
     incr chains
     puts "check: chain $chain holds $length flops"
+    if {[string match {*/stage\[0\]*} $last]} {
+      lappend bad_ends $last
+    }
   }
 }
 verdict [expr {$chains == $target_chains}] scan_chains "$chains of $target_chains chains stitched from scan_in to scan_out"
+verdict [expr {[llength $bad_ends] == 0}] chain_ends "[llength $bad_ends] chains end on a synchronizer's first stage [lrange $bad_ends 0 2]"
 set loose [expr {$scan_flops - [dict size $on_chain]}]
 verdict [expr {$scan_flops > 0 && $loose == 0}] scan_flops "$scan_flops scan flops, $loose on no chain"
 
