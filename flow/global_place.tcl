@@ -29,5 +29,8 @@ puts "global place: moved $swapped SLVT cells to LVT"
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
+# Connect the supplies of the buffers that repair added
+global_connect
+
 write_db $::env(STAGE_OUT)
 puts "global place: wrote $::env(STAGE_OUT)"
