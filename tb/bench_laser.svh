@@ -7,6 +7,7 @@ logic [19:0] laser_previous = '0;
 real         laser_delay_ns = 100.0;
 int          laser_step_sign = 0;
 bit          laser_steps_forbidden = 0;
+string       laser_forbidden_reason = "";
 int          laser_interval = 0;
 int          laser_steps = 0;
 int          laser_steps_up = 0;
@@ -91,7 +92,7 @@ function automatic bit laser_judge_strobe(input logic [19:0] value);
     fail($sformatf("offload step %s against the sign of omega", delta > 0 ? "up" : "down"));
   end
   if (laser_steps_forbidden) begin
-    fail("offload step sent while the loop cannot be locked (fade or no samples)");
+    fail($sformatf("offload step sent %s", laser_forbidden_reason));
   end
   if (laser_interval > 0 && laser_last_step_cycle >= 0 && samp_cycle - laser_last_step_cycle < laser_interval - 48) begin
     fail($sformatf("offload steps %0d clk_samp cycles apart, OFFLOAD_INTERVAL is %0d", samp_cycle - laser_last_step_cycle,

@@ -6,6 +6,14 @@ localparam real WORKLOAD_LASER_HZ = 2.0e9;
 localparam real DOPPLER_RATE = 70.0e6;
 localparam int  RAMP_RHO = 2462;
 localparam int  LOOP_DELAY_WORD = 128;
+localparam int  GAIN_SET_WORDS = 1500;
+
+// loop drain bound, clk_samp cycles
+localparam int  STEP_DRAIN_CYCLES = 128 + 4 * 8 + 4 * 5;
+
+// reset sweep across a search push, cycles from the peak
+localparam int  PUSH_SWEEP_FIRST = -9;
+localparam int  PUSH_SWEEP_LAST = 45;
 
 // loop gains, about 2 MHz bandwidth
 localparam int TRACK_KP = 4;
@@ -21,7 +29,7 @@ function automatic real test_length_ns(input string name);
     "search": return 300000.0;
     "gating": return 300000.0;
     "boot": return 300000.0;
-    "resets": return 800000.0;
+    "resets": return 1000000.0;
     "laser": return 500000.0;
     default: return 10000.0;
   endcase
@@ -393,6 +401,39 @@ task automatic check_lock_level();
   progress("LOOP_STATUS.locked is set at LOCK_LEVEL good votes and not one below");
 endtask
 
+// check every gain shift bit
+// Each shift value below sets a bit that the tracking gains leave clear, and each term is large enough that a
+// neighbouring shift moves some table address within the run.
+task automatic check_gain_shifts();
+  int kp_values [0:3];
+  int ki_values [0:3];
+  int kr_values [0:3];
+  int earlier;
+  kp_values = '{8, 11, 17, 22};
+  ki_values = '{18, 21, 12, 9};
+  kr_values = '{10, 17, 20, 12};
+  for (int set = 0; set < 4; set++) begin
+    stream_stop(LATENCY + 4);
+    register_write(LOOP_GAINS, gains_word(kp_values[set], ki_values[set], kr_values[set]));
+    write_omega_preload(omega_of(1.1e6));
+    register_write(RHO_PRELOAD, 32'd0);
+    loop_load();
+    earlier = mismatches_reported;
+    words_out = 0;
+    carrier_start(1.3e6, 0.0);
+    carrier_step_word = 0;
+    carrier_step_radians = 0.5;
+    samp_wait(GAIN_SET_WORDS);
+    stream_stop(LATENCY + 4);
+    check(words_out >= GAIN_SET_WORDS - 8, $sformatf("gain shifts %0d, %0d, %0d: %0d words out", kp_values[set],
+                                                     ki_values[set], kr_values[set], words_out));
+    if (mismatches_reported == earlier) begin
+      progress($sformatf("gain shifts kp %0d, ki %0d, kr %0d: %0d words matched the bench model", kp_values[set],
+                         ki_values[set], kr_values[set], words_out));
+    end
+  end
+endtask
+
 // sample path and loop
 task automatic test_lanes();
   int step_word;
@@ -413,6 +454,9 @@ task automatic test_lanes();
 
   // check the lock level
   check_lock_level();
+
+  // check every gain shift bit
+  check_gain_shifts();
 
   // send a lone word
   stream_stop(LATENCY + 4);
@@ -447,6 +491,27 @@ task automatic test_search();
     run_search_case(names[i]);
   end
   $display("FIGURE search_cycles %0d", reference_search_cycles);
+
+  // keep the window through later writes
+  // Each later value would, as a window, take in the stronger line at sb +307 or shut out sb -77.
+  expected = load_expected("search_window");
+  length = load_stream("search_window", 0);
+  case_compare = 0;
+  apply_config("search_window");
+  register_write(PEAK_THRESHOLD, 32'h0001_87FF);
+  register_write(LOOP_GAINS, 32'h001F_1F1F);
+  register_write(LOCK_LEVEL, 32'h0000_1BFF);
+  register_write(OFFLOAD_THRESHOLD, 32'h001C_CFFF);
+  register_write(OFFLOAD_INTERVAL, 32'h001A_4000);
+  register_write(OFFLOAD_CTRL, 32'h0);
+  set_gates(GATES_ALL);
+  register_expect(SEARCH_WINDOW, 32'd200, 32'hFFFF_FFFF, "after later writes");
+  loop_load();
+  search_start(count_before);
+  stream_case_words(length, 0);
+  search_wait(count_before, SEARCH_BOUND, "search_window after later writes", completed);
+  search_check(expected, "search_window after later writes", peak_bin);
+  progress("SEARCH_WINDOW kept its value through later writes of the other configuration registers");
 
   // start during a transform, then with both blocks busy
   expected = load_expected("search_tone");
@@ -767,6 +832,8 @@ function automatic void check_laser_steps(input logic [19:0] start_value, input 
 endfunction
 
 task automatic test_resets();
+  string search_names [0:2];
+  int delivered, dropped, latest;
   logic [31:0] value, peak_before;
   logic [31:0] stored [0:63];
   logic [19:0] laser_before;
@@ -958,6 +1025,118 @@ task automatic test_resets();
     end
   end
   progress($sformatf("clk_reg and clk_tune resets at each nanosecond of a laser preload (%0d ns)", span));
+
+  // sweep a clk_samp reset across a search status push
+  // The three seeds share the offsets, each taking every third cycle, which still meets every clk_reg phase. Three
+  // cases in turn keep the old copies, the interrupted search and the next search apart.
+  set_gates(GATES_ALL);
+  search_names = '{"search_tone", "search_window", "search_threshold"};
+  latest = 1;
+  search_clean(search_names[latest], 0, "before the search push sweep");
+  delivered = 0;
+  dropped = 0;
+  for (int offset = PUSH_SWEEP_FIRST + (seed + 2) % 3; offset <= PUSH_SWEEP_LAST; offset += 3) begin
+    sweep_search_push(search_names[(latest + 1) % 3], offset, delivered, dropped);
+    latest = (latest + 2) % 3;
+    search_clean(search_names[latest], 1, $sformatf("next search after a clk_samp reset at cycle %0d of a push", offset));
+  end
+  search_clean(search_names[(latest + 1) % 3], 0, "after the search push sweep");
+  check(delivered > 0 && dropped > 0, $sformatf("the resets did not straddle the search push: %0d delivered, %0d not",
+                                                delivered, dropped));
+  progress($sformatf("clk_samp resets across a search status push: %0d pushes arrived whole, %0d were dropped", delivered,
+                     dropped));
+  progress("every search after those resets reported its own status once, and the count went on after the last");
+endtask
+
+// read the search status copies
+task automatic read_search_status(output logic [127:0] status);
+  register_read(PEAK_BIN, status[31:0]);
+  register_read(PEAK_MAG, status[63:32]);
+  register_read(SEARCH_CYCLES, status[95:64]);
+  register_read(SEARCH_COUNT, status[127:96]);
+endtask
+
+// capture one search case
+task automatic search_capture(input string name, output int last_cycle);
+  logic [15:0] count_before;
+  case_length = load_stream(name, 0);
+  case_compare = 0;
+  apply_config(name);
+  search_start(count_before);
+  case_position = 0;
+  case_gaps = 0;
+  stream_source = SOURCE_CASE;
+  wait (stream_source == SOURCE_IDLE);
+  last_cycle = samp_cycle;
+endtask
+
+// run a search without a reset
+// After a clk_samp reset the count may restart at one or go on from the copy, so only a search with no reset
+// before it is held to one more than the copy.
+task automatic search_clean(input string name, input bit after_reset, input string context_text);
+  logic [127:0] previous, status, later;
+  logic [63:0] expected;
+  logic [15:0] count;
+  int last_cycle;
+  expected = load_expected(name);
+  read_search_status(previous);
+  search_capture(name, last_cycle);
+  model_active = 0;
+  forever begin
+    register_read(PEAK_BIN, status[31:0]);
+    if (status[31:0] === expected[63:32] || samp_cycle - last_cycle > SEARCH_BOUND + 600) begin
+      break;
+    end
+  end
+  read_search_status(status);
+  count = previous[111:96];
+  check(status[31:0] === expected[63:32] && status[63:32] === expected[31:0],
+        $sformatf("%s: PEAK_BIN %h and PEAK_MAG %h, expected %h and %h", context_text, status[31:0], status[63:32],
+                  expected[63:32], expected[31:0]));
+  check(status[95:64] === reference_search_cycles, $sformatf("%s: SEARCH_CYCLES %0d, earlier searches took %0d",
+                                                            context_text, status[95:64], reference_search_cycles));
+  if (after_reset) begin
+    check(status[111:96] == 16'd1 || status[111:96] == 16'(count + 1) || status[111:96] == 16'(count + 2),
+          $sformatf("%s: SEARCH_COUNT %0d after %0d, neither a restart nor a continuation", context_text, status[111:96],
+                    count));
+  end else begin
+    check(status[111:96] == 16'(count + 1), $sformatf("%s: SEARCH_COUNT %0d after %0d, expected one more", context_text,
+                                                      status[111:96], count));
+  end
+
+  // watch for a late or repeated push
+  samp_wait(1000);
+  read_search_status(later);
+  check(later === status, $sformatf("%s: the search status changed from %h to %h with no search running", context_text,
+                                    status, later));
+endtask
+
+// reset clk_samp during a search status push
+// The peak is known a fixed SEARCH_CYCLES after the capture's last word, so the offset is counted from there.
+task automatic sweep_search_push(input string name, input int offset, inout int delivered, inout int dropped);
+  logic [127:0] previous, status;
+  logic [63:0] expected;
+  int last_cycle;
+  string context_text;
+  context_text = $sformatf("clk_samp reset at cycle %0d of a search status push", offset);
+  expected = load_expected(name);
+  read_search_status(previous);
+  search_capture(name, last_cycle);
+  wait (samp_cycle >= last_cycle + 1 + LATENCY + reference_search_cycles + offset);
+  #(samp_period * 0.3);
+  pulse_resets(1, 0, 0, RESET_MINIMUM_NS);
+  wait_ready(4000.0, context_text);
+  drops_allowed = 0;
+  read_search_status(status);
+  if (status === previous) begin
+    dropped++;
+  end else begin
+    delivered++;
+    check(status[31:0] === expected[63:32] && status[63:32] === expected[31:0] &&
+          status[95:64] === reference_search_cycles && status[111:96] == 16'(previous[111:96] + 1),
+          $sformatf("%s: status copies %h are neither the old push %h nor the new search's", context_text, status, previous));
+  end
+  register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, context_text);
 endtask
 
 // hold a request through a reset
@@ -1077,27 +1256,53 @@ task automatic sweep_laser_preload(input int reset, input int offset_ns);
   register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, context_text);
 endtask
 
+// forbid steps for some intervals
+task automatic hold_steps(input int intervals, input string reason);
+  laser_forbidden_reason = reason;
+  laser_steps_forbidden = 1;
+  samp_wait(intervals * laser_interval);
+  laser_steps_forbidden = 0;
+endtask
+
 // laser
 task automatic test_laser();
-  logic [31:0] peak_bin;
+  logic [31:0] peak_bin, omega_status;
   logic [19:0] laser_before;
   int steps_before, up_before, down_before, load_cycle, threshold;
   real omega_hz;
   power_up();
   load_twiddles();
 
-  // step through a clk_samp reset
+  // hold steps while the offload is disabled
   laser_delay_ns = 100.0;
   laser_step_sign = 1;
   laser_preload(laser_code_of(WORKLOAD_LASER_HZ), -1);
   omega_hz = 150.0e6;
-  configure_tracking(omega_hz, 1000, 4096, 1);
+  configure_tracking(omega_hz, 1000, 4096, 0);
   set_gates(LANES | LOOP);
   loop_load();
   model_active = 0;
   carrier_start(WORKLOAD_LASER_HZ + omega_hz + 0.4e6, DOPPLER_RATE);
-  wait_lock(20000.0, "laser R4");
-  wait_steps(3, 4 * 4096, "laser R4");
+  wait_lock(20000.0, "offload disabled");
+  hold_steps(8, "while OFFLOAD_CTRL enable was clear");
+  register_expect(LOOP_STATUS, 32'h1, 32'h1, "offload disabled");
+  register_read(OMEGA_STATUS, omega_status);
+  check(($signed(omega_status) >>> 8) > 1000, $sformatf("offload disabled: omega integer part %0d, not beyond the threshold",
+                                                       $signed(omega_status) >>> 8));
+  register_write(OFFLOAD_CTRL, 32'h1);
+  wait_steps(laser_steps + 3, 4 * 4096, "offload enabled");
+  progress($sformatf("no step in 8 intervals with the offload disabled, %0d steps once enabled", laser_steps));
+
+  // clear the enable between steps
+  // A step already in transfer when the write lands still arrives, so the check starts after the loop's drain bound.
+  register_write(OFFLOAD_CTRL, 32'h0);
+  samp_wait(STEP_DRAIN_CYCLES);
+  hold_steps(4, "after OFFLOAD_CTRL enable was cleared");
+  register_write(OFFLOAD_CTRL, 32'h1);
+  wait_steps(laser_steps + 1, 2 * 4096, "offload enabled again");
+  progress("clearing OFFLOAD_CTRL enable stopped the steps, setting it again resumed them");
+
+  // step through a clk_samp reset
   phase_check = 0;
   laser_before = laser_offset;
   up_before = laser_steps_up;
@@ -1171,6 +1376,7 @@ task automatic test_laser();
   phase_check = 0;
   carrier_fade = FADE_STOP;
   samp_wait(100);
+  laser_forbidden_reason = "while the samples were stopped";
   laser_steps_forbidden = 1;
   samp_wait(9000);
   laser_steps_forbidden = 0;
@@ -1180,6 +1386,7 @@ task automatic test_laser();
   phase_check = 0;
   carrier_fade = FADE_NOISE;
   samp_wait(1024 + 200);
+  laser_forbidden_reason = "while the samples were noise";
   laser_steps_forbidden = 1;
   samp_wait(9000);
   laser_steps_forbidden = 0;
