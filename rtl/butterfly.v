@@ -98,35 +98,48 @@ module butterfly (
     .carry        (m3_carry)
   );
 
+  // Compress m1 - m2 and m1 + m3 to two rows each, taking the +1 of each
+  // negated row in the free low bit of a carry row
+  wire [33:0] real_first = m1_sum ^ m1_carry ^ ~m2_sum;
+  wire [33:0] real_first_carry = {(m1_sum[32:0] & m1_carry[32:0]) | (m1_sum[32:0] & ~m2_sum[32:0]) |
+                                  (m1_carry[32:0] & ~m2_sum[32:0]), 1'b1};
+  wire [33:0] real_sum = real_first ^ real_first_carry ^ ~m2_carry;
+  wire [33:0] real_carry = {(real_first[32:0] & real_first_carry[32:0]) | (real_first[32:0] & ~m2_carry[32:0]) |
+                            (real_first_carry[32:0] & ~m2_carry[32:0]), 1'b1};
+
+  wire [33:0] imaginary_first = m1_sum ^ m1_carry ^ m3_sum;
+  wire [33:0] imaginary_first_carry = {(m1_sum[32:0] & m1_carry[32:0]) | (m1_sum[32:0] & m3_sum[32:0]) |
+                                       (m1_carry[32:0] & m3_sum[32:0]), 1'b0};
+  wire [33:0] imaginary_sum = imaginary_first ^ imaginary_first_carry ^ m3_carry;
+  wire [33:0] imaginary_carry = {(imaginary_first[32:0] & imaginary_first_carry[32:0]) |
+                                 (imaginary_first[32:0] & m3_carry[32:0]) |
+                                 (imaginary_first_carry[32:0] & m3_carry[32:0]), 1'b0};
+
   reg [31:0] upper_2;
-  reg [33:0] m1_sum_2;
-  reg [33:0] m1_carry_2;
-  reg [33:0] m2_sum_2;
-  reg [33:0] m2_carry_2;
-  reg [33:0] m3_sum_2;
-  reg [33:0] m3_carry_2;
+  reg [33:0] real_sum_2;
+  reg [33:0] real_carry_2;
+  reg [33:0] imaginary_sum_2;
+  reg [33:0] imaginary_carry_2;
 
   always @(posedge clk) begin
     upper_2 <= upper_1;
-    m1_sum_2 <= m1_sum;
-    m1_carry_2 <= m1_carry;
-    m2_sum_2 <= m2_sum;
-    m2_carry_2 <= m2_carry;
-    m3_sum_2 <= m3_sum;
-    m3_carry_2 <= m3_carry;
+    real_sum_2 <= real_sum;
+    real_carry_2 <= real_carry;
+    imaginary_sum_2 <= imaginary_sum;
+    imaginary_carry_2 <= imaginary_carry;
   end
 
-  // Stage 3: real = m1 - m2, imaginary = m1 + m3, rounded at bit 16
-  wire [33:0] real_sum = m1_sum_2 + m1_carry_2 - m2_sum_2 - m2_carry_2 + 34'd32768;
-  wire [33:0] imaginary_sum = m1_sum_2 + m1_carry_2 + m3_sum_2 + m3_carry_2 + 34'd32768;
+  // Stage 3: add the rows, rounding at bit 16
+  wire [33:0] real_total = real_sum_2 + real_carry_2 + 34'd32768;
+  wire [33:0] imaginary_total = imaginary_sum_2 + imaginary_carry_2 + 34'd32768;
 
   reg [17:0] real_3;
   reg [17:0] imaginary_3;
 
   always @(posedge clk) begin
     upper <= upper_2;
-    real_3 <= real_sum[33:16];
-    imaginary_3 <= imaginary_sum[33:16];
+    real_3 <= real_total[33:16];
+    imaginary_3 <= imaginary_total[33:16];
   end
 
   // Saturate the difference output to 16 bits
