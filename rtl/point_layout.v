@@ -74,13 +74,14 @@ module point_layout #(
 
   // Compute the twiddle index t = (p mod d) << pass
   wire [8:0] first_twiddle = index << pass;
-  wire [8:0] second_twiddle = {index[8:1], 1'b1} << pass;
 
   generate
     if (BUTTERFLIES == 1) begin : single_twiddle
       assign twiddle_address = first_twiddle[7:0];
       assign rotate = first_twiddle[8];
     end else begin : dual_twiddle
+      wire [8:0] second_twiddle = {index[8:1], 1'b1} << pass;
+
       assign twiddle_address = step[0] ? second_twiddle[7:0] : first_twiddle[7:0];
       assign rotate = {second_twiddle[8], first_twiddle[8]};
     end

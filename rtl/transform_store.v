@@ -66,13 +66,13 @@ module transform_store #(
   // butterfly each word takes one point, and the mask keeps the other half.
   wire [63:0] word_x;
   wire [63:0] word_y;
-  wire [31:0] half_mask = write_half ? 32'hFFFFFFFF : 32'd0;
   wire [63:0] mask_x;
   wire [63:0] mask_y;
 
   generate
     if (BUTTERFLIES == 1) begin : single_write
-      wire whole_word = write_load || write_whole;
+      wire        whole_word = write_load || write_whole;
+      wire [31:0] half_mask = write_half ? 32'hFFFFFFFF : 32'd0;
 
       assign word_x = write_load ? powers :
                       write_whole ? {lowers, uppers} : {uppers, uppers};
