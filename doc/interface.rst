@@ -386,6 +386,8 @@ together when a search completes, whether or not the peak was applied.
 to ``OFFLOAD_COUNT``) are pushed together every 4,096 clk_samp cycles while
 the loop region is open, and once more while it closes. Reset clears the
 copies with clk_reg's reset; a clk_samp reset leaves them as they were.
+``SEARCH_COUNT`` and ``OFFLOAD_COUNT`` count from the last clk_samp reset, so
+the first push after that reset carries 1 (or the number of steps since).
 
 Configuration replay
 --------------------
@@ -463,3 +465,14 @@ Requests that meet
        close that the replay of ``GATE_CTRL`` causes.
    * - Samples while ``rst_samp_n`` is asserted or the lanes are closed
      - Dropped; ``out_valid`` stays low.
+   * - ``SEARCH_WINDOW`` or ``PEAK_THRESHOLD`` written while a search runs
+     - Order free: that search uses the old or the new value; the next one
+       uses the new value.
+   * - ``LOCK_LEVEL`` written while a lock block runs
+     - The new level judges the next block end.
+   * - ``OFFLOAD_CTRL`` cleared while a step is in transfer
+     - That step completes and is strobed within 128 clk_samp and 4 clk_tune
+       cycles of the acknowledge; no further step is sent.
+   * - A samp register write cut by ``rst_reg_n``
+     - The clk_samp copy may hold the written value until the replay
+       restores the register's reset value.
