@@ -38,12 +38,29 @@ module peak_picker #(
   // Count final-pass steps one stage ahead of the magnitudes
   reg [8:0] step;
   reg       last_0;
+  reg       scanning;
 
   always @(posedge clk) begin
     if (rst) begin
       step <= 9'd0;
-    end else if (ahead) begin
-      step <= step == LAST_STEP ? 9'd0 : step + 9'd1;
+      scanning <= 1'b0;
+    end else begin
+      if (ahead) begin
+        step <= step == LAST_STEP ? 9'd0 : step + 9'd1;
+      end
+      if (ahead) begin
+        scanning <= step != LAST_STEP;
+      end
+    end
+  end
+
+  // Hold the window through the final pass, so that a SEARCH_WINDOW write
+  // during a search takes effect for the whole of it or not at all
+  reg [9:0] window_used;
+
+  always @(posedge clk) begin
+    if (!scanning && !ahead) begin
+      window_used <= window;
     end
   end
 
@@ -68,7 +85,7 @@ module peak_picker #(
 
       always @(posedge clk) begin
         bins_0[10*lane+9:10*lane] <= bin;
-        inside_0[lane] <= distance <= window;
+        inside_0[lane] <= distance <= window_used;
       end
     end
   endgenerate
