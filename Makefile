@@ -7,6 +7,9 @@ BUILD := build/flow
 DB := $(BUILD)/db
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
+SNAPSHOT := $(BUILD)/rtl_snapshot
 SYNTH_DIR := $(BUILD)/results/asap7/doppler_tracker/base
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
@@ -20,20 +23,73 @@ ORFS := $(MAKE) -C $(ORFS_FLOW) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 OPENROAD := /usr/bin/time -f "elapsed %e s, peak memory %M KB" openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-
-VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
-export VERILOG_FILES
 FLOW_TCL := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn scan place stitch trunk detail_place timing check feed_points validate early clean
+.PHONY: all synth floorplan pdn scan place stitch trunk detail_place clock_tree repair global_route \
+	detail_route final timing check clock_report views signoff feed_points validate early \
+	check_floorplan check_floorplan_bad ci clean FORCE
 
-all: timing check
+all: final timing check clock_report
 
-# Synthesis
+# Stage stamps
+# Each stage reruns when the content of its inputs changes, never for their dates alone.
+# A stamp holds a hash of the stage's scripts and of the stamp before it.
+# Synthesis hashes the RTL as committed at HEAD, so edits in the working tree never reach the flow.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(1); } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+$(STAMPS)/1_synth.hash: FORCE
+	$(call stamp,git rev-parse HEAD:rtl; cat flow/config.mk constraints/func.sdc)
+
+$(STAMPS)/2_floorplan.hash: $(STAMPS)/1_synth.hash FORCE
+	$(call stamp,cat $< flow/floorplan.tcl $(FLOW_TCL))
+
+$(STAMPS)/3_pdn.hash: $(STAMPS)/2_floorplan.hash FORCE
+	$(call stamp,cat $< flow/pdn.tcl $(FLOW_TCL))
+
+$(STAMPS)/4_scan.hash: $(STAMPS)/3_pdn.hash FORCE
+	$(call stamp,cat $< flow/scan_swap.tcl $(FLOW_TCL))
+
+$(STAMPS)/5_global_place.hash: $(STAMPS)/4_scan.hash FORCE
+	$(call stamp,cat $< flow/global_place.tcl $(FLOW_TCL))
+
+$(STAMPS)/6_scan_stitch.hash: $(STAMPS)/5_global_place.hash FORCE
+	$(call stamp,cat $< flow/scan_stitch.tcl $(FLOW_TCL))
+
+$(STAMPS)/7_trunk.hash: $(STAMPS)/6_scan_stitch.hash FORCE
+	$(call stamp,cat $< flow/trunk.tcl $(FLOW_TCL))
+
+$(STAMPS)/8_detail_place.hash: $(STAMPS)/7_trunk.hash FORCE
+	$(call stamp,cat $< flow/detail_place.tcl $(FLOW_TCL))
+
+$(STAMPS)/9_clock_tree.hash: $(STAMPS)/8_detail_place.hash FORCE
+	$(call stamp,cat $< flow/clock_tree.tcl flow/clock_regions.tcl $(FLOW_TCL))
+
+$(STAMPS)/10_repair.hash: $(STAMPS)/9_clock_tree.hash FORCE
+	$(call stamp,cat $< flow/repair_timing.tcl $(FLOW_TCL))
+
+$(STAMPS)/11_global_route.hash: $(STAMPS)/10_repair.hash FORCE
+	$(call stamp,cat $< flow/global_route.tcl $(FLOW_TCL))
+
+$(STAMPS)/12_detail_route.hash: $(STAMPS)/11_global_route.hash FORCE
+	$(call stamp,cat $< flow/detail_route.tcl $(FLOW_TCL))
+
+$(STAMPS)/final.hash: $(STAMPS)/12_detail_route.hash FORCE
+	$(call stamp,cat $< flow/final.tcl $(FLOW_TCL))
+
+# Synthesis, from a snapshot of the committed RTL
 synth: $(SYNTH_DIR)/1_synth.odb
 
-$(SYNTH_DIR)/1_synth.odb: $(VERILOG_FILES) flow/config.mk constraints/func.sdc
-	$(ORFS) synth
+$(SYNTH_DIR)/1_synth.odb: $(STAMPS)/1_synth.hash
+	rm -rf $(SNAPSHOT) && mkdir -p $(SNAPSHOT) $(LOGS)
+	git archive HEAD rtl | tar -x --strip-components=1 -C $(SNAPSHOT)
+	git rev-parse HEAD > $(LOGS)/rtl_commit.txt
+	echo "synth: RTL of commit $$(cat $(LOGS)/rtl_commit.txt)"
+	rm -f $(SYNTH_DIR)/1_*
+	$(ORFS) VERILOG_FILES="$$(ls $(CURDIR)/$(SNAPSHOT)/*.v | sort | tr '\n' ' ')" synth
 
 # Own stages, each from the previous database
 floorplan: $(DB)/2_floorplan.odb
@@ -43,40 +99,121 @@ place: $(DB)/5_global_place.odb
 stitch: $(DB)/6_scan_stitch.odb
 trunk: $(DB)/7_trunk.odb
 detail_place: $(DB)/8_detail_place.odb
+clock_tree: $(DB)/9_clock_tree.odb
+repair: $(DB)/10_repair.odb
+global_route: $(DB)/11_global_route.odb
+detail_route: $(DB)/12_detail_route.odb
+final: $(DB)/final.gds
 
-$(DB)/2_floorplan.odb: $(SYNTH_DIR)/1_synth.odb flow/floorplan.tcl $(FLOW_TCL)
+# Run one stage script: its input database, then the stage's own log
+define stage
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log; exit $${PIPESTATUS[0]}
+	STAGE_IN=$(1) STAGE_OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) $(2) 2>&1 | tee $(LOGS)/$(notdir $(basename $@)).log; exit $${PIPESTATUS[0]}
+endef
 
-$(DB)/3_pdn.odb: $(DB)/2_floorplan.odb flow/pdn.tcl $(FLOW_TCL)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log; exit $${PIPESTATUS[0]}
+$(DB)/2_floorplan.odb: $(STAMPS)/2_floorplan.hash $(SYNTH_DIR)/1_synth.odb
+	$(call stage,$(SYNTH_DIR)/1_synth.odb,flow/floorplan.tcl)
 
-$(DB)/4_scan.odb: $(DB)/3_pdn.odb flow/scan_swap.tcl $(FLOW_TCL)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/4_scan.log; exit $${PIPESTATUS[0]}
+$(DB)/3_pdn.odb: $(STAMPS)/3_pdn.hash $(DB)/2_floorplan.odb
+	$(call stage,$(DB)/2_floorplan.odb,flow/pdn.tcl)
 
-$(DB)/5_global_place.odb: $(DB)/4_scan.odb flow/global_place.tcl $(FLOW_TCL)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global_place.log; exit $${PIPESTATUS[0]}
+$(DB)/4_scan.odb: $(STAMPS)/4_scan.hash $(DB)/3_pdn.odb
+	$(call stage,$(DB)/3_pdn.odb,flow/scan_swap.tcl)
 
-$(DB)/6_scan_stitch.odb: $(DB)/5_global_place.odb flow/scan_stitch.tcl $(FLOW_TCL)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/6_scan_stitch.log; exit $${PIPESTATUS[0]}
+$(DB)/5_global_place.odb: $(STAMPS)/5_global_place.hash $(DB)/4_scan.odb
+	$(call stage,$(DB)/4_scan.odb,flow/global_place.tcl)
 
-$(DB)/7_trunk.odb: $(DB)/6_scan_stitch.odb flow/trunk.tcl $(FLOW_TCL)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/trunk.tcl 2>&1 | tee $(LOGS)/7_trunk.log; exit $${PIPESTATUS[0]}
+$(DB)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch.hash $(DB)/5_global_place.odb
+	$(call stage,$(DB)/5_global_place.odb,flow/scan_stitch.tcl)
 
-$(DB)/8_detail_place.odb: $(DB)/7_trunk.odb flow/detail_place.tcl $(FLOW_TCL)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/8_detail_place.log; exit $${PIPESTATUS[0]}
+$(DB)/7_trunk.odb: $(STAMPS)/7_trunk.hash $(DB)/6_scan_stitch.odb
+	$(call stage,$(DB)/6_scan_stitch.odb,flow/trunk.tcl)
 
-# Timing at SS in both modes
-timing: $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
+$(DB)/8_detail_place.odb: $(STAMPS)/8_detail_place.hash $(DB)/7_trunk.odb
+	$(call stage,$(DB)/7_trunk.odb,flow/detail_place.tcl)
 
-$(REPORTS)/timing_%.txt: $(DB)/8_detail_place.odb constraints/%.sdc flow/timing.tcl $(FLOW_TCL)
-	STAGE_IN=$< MODE=$* REPORT=$@ $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_$*.log; exit $${PIPESTATUS[0]}
+$(DB)/9_clock_tree.odb: $(STAMPS)/9_clock_tree.hash $(DB)/8_detail_place.odb
+	$(call stage,$(DB)/8_detail_place.odb,flow/clock_tree.tcl)
+
+$(DB)/10_repair.odb: $(STAMPS)/10_repair.hash $(DB)/9_clock_tree.odb
+	$(call stage,$(DB)/9_clock_tree.odb,flow/repair_timing.tcl)
+
+$(DB)/11_global_route.odb: $(STAMPS)/11_global_route.hash $(DB)/10_repair.odb
+	$(call stage,$(DB)/10_repair.odb,flow/global_route.tcl)
+
+$(DB)/12_detail_route.odb: $(STAMPS)/12_detail_route.hash $(DB)/11_global_route.odb
+	$(call stage,$(DB)/11_global_route.odb,flow/detail_route.tcl)
+
+# Fill, the final database and its GDS
+# The SRAMs have no layout, so their cells stay empty in the GDS.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(DB)/final.gds: $(STAMPS)/final.hash $(DB)/12_detail_route.odb
+	$(call stage,$(DB)/12_detail_route.odb,flow/final.tcl)
+	@mkdir -p $(BUILD)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/objects/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(DB)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=doppler_tracker -rd in_def=$(DB)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/objects/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/stream.log; exit $${PIPESTATUS[0]}
+
+# Timing at SS and FF in both modes, one corner a session
+timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(REPORTS)/timing_$(mode)_$(corner).txt))
+
+$(REPORTS)/timing_%.txt: $(DB)/final.gds constraints/func.sdc constraints/shift.sdc flow/timing.tcl
+	STAGE_IN=$(DB)/final.odb MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_$*.log; exit $${PIPESTATUS[0]}
+
+# Clock tree limits at SS and FF in both modes, and clock slew at TT
+clock_report: $(DB)/final.gds
+	@status=0; \
+	for run in func:SS func:FF func:TT shift:SS shift:FF shift:TT; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  STAGE_IN=$(DB)/final.odb MODE=$$mode CORNER=$$corner REPORT=$(REPORTS)/clock_$${mode}_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(REPORTS)/clock_$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no report"; status=1; }; \
+	done; exit $$status
 
 # Floorplan, gating and Vt checks on the placed database
 check: $(DB)/8_detail_place.odb
 	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$< $(OPENROAD) scripts/check_floorplan.tcl
 	STAGE_IN=$< $(OPENROAD) scripts/gated_share.tcl
 	STAGE_IN=$< $(OPENROAD) scripts/slvt_share.tcl
+
+check_floorplan: $(DB)/5_global_place.odb
+	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check_floorplan_bad:
+	FLOORPLAN=tests/cases/floorplan_bad/floorplan.def PLACED=tests/cases/floorplan_bad/floorplan.def \
+	  SETTINGS=tests/cases/floorplan_bad/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# Hand-off views: GDS, abstract, timing models, netlist, parasitics and constraints
+views: $(DB)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	cp $(DB)/final.gds $(VIEWS)/doppler_tracker.gds
+	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS)/doppler_tracker_$$mode.sdc; done
+	STAGE_IN=$(DB)/final.odb VIEWS=$(VIEWS) CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_SS.log; exit $${PIPESTATUS[0]}
+	STAGE_IN=$(DB)/final.odb VIEWS=$(VIEWS) CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_FF.log; exit $${PIPESTATUS[0]}
+
+# Full sign-off: a clean clone of HEAD built to GDS and views, the sign-off command and the project's own scripts
+CLEAN := $(BUILD)/clean
+
+signoff:
+	rm -rf $(CLEAN) && git clone -q $(CURDIR) $(CLEAN)
+	$(MAKE) -C $(CLEAN) final views
+	@cd $(CLEAN) && status=0; \
+	signoff run signoff/doppler_tracker.toml --out build/flow/signoff-full || status=1; \
+	$(MAKE) clock_report || status=1; \
+	$(MAKE) check || status=1; \
+	for script in scripts/scan_shift.sh scripts/power_ratio.sh; do \
+	  if [ -x $$script ]; then $$script || status=1; else echo "FAIL $$script: missing"; status=1; fi; \
+	done; \
+	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), in $(CLEAN)"; \
+	exit $$status
 
 # Feed points of the sign-off configuration, from the power grid
 feed_points: $(DB)/3_pdn.odb
@@ -89,5 +226,8 @@ validate:
 early: $(DB)/8_detail_place.odb
 	signoff run signoff/doppler_tracker.toml --early $< --out $(BUILD)/signoff-early
 
+ci:
+	scripts/ci.sh
+
 clean:
-	rm -rf $(BUILD)/db $(BUILD)/logs $(BUILD)/reports $(BUILD)/results $(BUILD)/objects
+	rm -rf $(BUILD)/db $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/results $(BUILD)/objects $(VIEWS)

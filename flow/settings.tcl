@@ -35,6 +35,27 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 90.0
 set clock_wire_layer M5
 
+# Clock trees
+set leaf_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_small_buffer BUFx2_ASAP7_75t_SL
+set balance_tolerance 8.0
+
+# Clock-pin slew at the typical corner, for ASAP7
+set typical_clock_slew_limit 60.0
+
+# Timing repair after the clock tree, margins in ps
+set setup_margin 5
+set hold_margin 15
+set hold_buffer_percent 30
+
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set routing_adjustment 0.25
+
+# Fill, plain filler only: decap cells added after routing can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

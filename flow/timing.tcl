@@ -1,10 +1,34 @@
-# Timing report at SS
+# Timing report of one corner
 
 source flow/settings.tcl
+if {[info exists ::env(CORNER)]} {
+  set lib_corner $::env(CORNER)
+}
 source flow/load.tcl
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
 set report $::env(REPORT)
+
+# Read parasitics: the router's wires once routed, else placement estimates
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -placement
+}
+
+# Read the constraints again once the tree is built, so that port budgets count from the mean clock arrival
+set tree_built [expr {[$block findInst clk_sram_buffer_0] ne "NULL"}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+}
 
 # Hold the scan enable at the flops instead of the ports in shift mode.
 # OpenSTA passes no clock edge through an ICG whose test enable is a constant 1, which would leave every gated flop untimed.
@@ -21,7 +45,7 @@ set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isBlock]} {
     continue
   }
   incr cells
@@ -33,8 +57,8 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-set summary [format "timing %s: cells %d, cell area %.1f um2, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-  $mode $cells $area $setup_wns $setup_tns $hold_wns $hold_tns]
+set summary [format "timing %s %s: cells %d, cell area %.1f um2, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $mode $lib_corner $cells $area $setup_wns $setup_tns $hold_wns $hold_tns]
 puts $summary
 
 set out [open $report w]
@@ -47,11 +71,13 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
-# Trunk latency to each root gate, with only the trunk propagated
-set_propagated_clock [get_clocks clk_samp]
+# Trunk latency to each root gate
+if {!$tree_built} {
+  set_propagated_clock [get_clocks clk_samp]
+}
 foreach gate {u_gate_lanes u_gate_search u_gate_loop} {
   set arrival [get_property [get_pins $gate/u_icg/CLK] arrival_max_rise]
-  set line [format "trunk %s: clk_samp reaches %s/u_icg/CLK at %.1f ps" $mode $gate $arrival]
+  set line [format "trunk %s %s: clk_samp reaches %s/u_icg/CLK at %.1f ps" $mode $lib_corner $gate $arrival]
   puts $line
   set out [open $report a]
   puts $out $line

@@ -1,0 +1,269 @@
+# Clock trees under the root gates
+
+source flow/settings.tcl
+source flow/load.tcl
+source flow/clock_regions.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+# Give the ungated leaf a tap of its own beside the root gates.
+# The tree builder skips a net driven by one of its own buffer types, so the tap is a different cell.
+set trunk_end [[[$block findInst u_gate_lanes/u_icg] findITerm CLK] getNet]
+set leaf_pins {}
+foreach iterm [$trunk_end getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set leaf_tap [insert_buffer -buffer_cell $leaf_tap_buffer -net [get_nets [$trunk_end getName]] -load_pins $leaf_pins \
+  -location [list $centre_x [expr {$centre_y + 0.81}]] -buffer_name clk_ungated_tap -net_name clk_ungated]
+set leaf_tap [get_full_name $leaf_tap]
+puts "clock tree: [llength $leaf_pins] ungated flops moved to the tap $leaf_tap"
+
+# Take the SRAM clock pins off the search tree until the tree is built
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Build one tree under each root gate, one on the ungated leaf and one on each port clock
+set tree_nets {}
+foreach pin [list u_gate_lanes/u_icg/GCLK u_gate_search/u_icg/GCLK u_gate_loop/u_icg/GCLK $leaf_tap/Y] {
+  lappend tree_nets [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+}
+foreach port {clk_reg clk_tune} {
+  lappend tree_nets [[$block findBTerm $port] getNet]
+}
+set tree_nets [lmap net $tree_nets {$net getName}]
+puts "clock tree: trees on $tree_nets"
+clock_tree_synthesis -clk_nets $tree_nets \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the search tree's leaf buffers, those that drive flops directly
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [clock_region $output] ne "search"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+puts "clock tree: [llength $leaves] leaf buffers in the search tree"
+
+# Hang each SRAM's clock pins on a buffer of its own, a sibling of the nearest search leaf.
+# The sibling shares the leaf's input, so the SRAM is clocked at the region's flop latency.
+set sram_masters [dict create]
+foreach iterm $sram_pins {
+  dict lappend sram_masters [[$iterm getInst] getName] $iterm
+}
+set db [ord::get_db]
+set sram_buffer_master [$db findMaster $sram_leaf_buffer]
+set index 0
+set sram_buffers {}
+dict for {name iterms} $sram_masters {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer_master clk_sram_buffer_$index]
+  lappend sram_buffers $buffer
+  set output [odb::dbNet_create $block clk_sram_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+
+  # Stand the buffer just outside the macro halo, level with its pins
+  set macro_box [[$block findInst $name] getBBox]
+  set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $halo - [$sram_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on clk_sram_%d, beside leaf %s %.1f um away" $name $index [$nearest getName] [expr {double($best) / $dbu}]]
+  incr index
+}
+global_connect
+
+# Legalize the new buffers before measuring
+detailed_placement
+estimate_parasitics -placement
+
+# Move an SRAM buffer one level up the tree where its pins are late against the search flops,
+# and keep the move only if it brings them closer.
+set sinks [clock_sinks]
+proc sram_offsets {buffers sinks} {
+  set arrivals [sink_arrivals $sinks]
+  set flops [lsearch -all -inline -not -regexp -index 1 [dict get $arrivals search] {/(r|w)?clk$}]
+  set mean [lindex [latency_summary $flops] 1]
+  set offsets {}
+  foreach buffer $buffers {
+    set latest -1e9
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+    lappend offsets [expr {$latest - $mean}]
+  }
+  return $offsets
+}
+set before [sram_offsets $sram_buffers $sinks]
+set moved {}
+foreach buffer $sram_buffers offset $before {
+  set input [[$buffer findITerm A] getNet]
+  set parent ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$offset > $balance_tolerance && $parent ne "" && [clock_region $parent] eq "search"} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    lappend moved [list $buffer $input]
+  }
+}
+if {[llength $moved]} {
+  estimate_parasitics -placement
+  set after [sram_offsets $sram_buffers $sinks]
+  foreach entry $moved {
+    lassign $entry buffer input
+    set index [lsearch $sram_buffers $buffer]
+    set old [lindex $before $index]
+    set new [lindex $after $index]
+    if {abs($new) < abs($old)} {
+      puts [format "clock tree: %s moved up a level, %.1f ps from the search flops' mean instead of %.1f" [$buffer getName] $new $old]
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $input
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Balance the regions and the ungated leaf to the deepest mean latency.
+# The target stays at the first round's deepest mean, so that a small overshoot is not chased.
+# Delay goes in ahead of each tree's first buffers: after the gate's output, or before the leaf tap.
+proc front_pins {driver} {
+  set inst [[ord::get_db_block] findInst [file dirname $driver]]
+  set pins {}
+  foreach iterm [[[$inst findITerm [file tail $driver]] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+set fronts [dict create lanes [front_pins u_gate_lanes/u_icg/GCLK] search [front_pins u_gate_search/u_icg/GCLK] \
+  loop [front_pins u_gate_loop/u_icg/GCLK] ungated [list $leaf_tap/A]]
+set added [dict create]
+set target ""
+for {set round 0} {$round < 24} {incr round} {
+  set arrivals [sink_arrivals $sinks]
+  set means [dict create]
+  dict for {region pins} $fronts {
+    dict set means $region [lindex [latency_summary [dict get $arrivals $region]] 1]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "clock tree: balance round %d, mean latency %s" $round \
+    [join [lmap {region mean} $means {format "%s %.1f" $region $mean}] ", "]]
+
+  set inserted 0
+  dict for {region pins} $fronts {
+    set short [expr {$target - [dict get $means $region]}]
+    if {$short < $balance_tolerance} {
+      continue
+    }
+    set first [lindex $pins 0]
+    set net [[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet]
+    lassign [[[$block findInst [file dirname $first]] findITerm [file tail $first]] getAvgXY] found x y
+    set cell [expr {$short > 2 * $balance_tolerance + 10 ? $balance_buffer : $balance_small_buffer}]
+    set count [expr {[dict exists $added $region] ? [dict get $added $region] : 0}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_${region}_delay_$count -net_name clk_${region}_delayed_$count
+    dict set added $region [expr {$count + 1}]
+    incr inserted
+    puts [format "clock tree: %s is %.1f ps short, added %s" $region $short $cell]
+  }
+  if {!$inserted} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {region count} $added {
+  puts "clock tree: $count delay buffers at the root of $region"
+}
+
+# Legalize and report the latencies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+set arrivals [sink_arrivals $sinks]
+set all {}
+foreach region {ungated lanes search loop} {
+  lassign [latency_summary [dict get $arrivals $region]] minimum mean maximum count
+  puts [format "clock tree: %-8s %5d sinks, latency min %.1f mean %.1f max %.1f ps" $region $count $minimum $mean $maximum]
+  lappend all $minimum $maximum
+}
+puts [format "clock tree: clk_samp skew across the regions and the ungated leaf %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+foreach gate {u_gate_lanes u_gate_search u_gate_loop} {
+  puts [format "clock tree: trunk to %s %.1f ps" $gate [get_property [get_pins $gate/u_icg/CLK] arrival_max_rise]]
+}
+
+write_db $::env(STAGE_OUT)
+puts "clock tree: wrote $::env(STAGE_OUT)"

@@ -1,0 +1,41 @@
+# Hand-off views of one corner
+
+source flow/settings.tcl
+set lib_corner $::env(CORNER)
+set views $::env(VIEWS)
+
+# Write the functional constraints without the input driver.
+# write_timing_model would count the driving cell into every arc of the model.
+set file [open constraints/func.sdc]
+set text [read $file]
+close $file
+set sdc_file $views/doppler_tracker_model.sdc
+set file [open $sdc_file w]
+foreach line [split $text \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $file $line
+  }
+}
+close $file
+source flow/load.tcl
+
+# Extract parasitics from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/doppler_tracker_$lib_corner.spef
+read_spef $views/doppler_tracker_$lib_corner.spef
+
+# Read the constraints again with the tree built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Timing model of this corner
+write_timing_model -library_name doppler_tracker_$lib_corner $views/doppler_tracker_$lib_corner.lib
+puts "views: wrote doppler_tracker_$lib_corner.lib and doppler_tracker_$lib_corner.spef"
+
+# Abstract and netlist, once
+if {$lib_corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/doppler_tracker.lef
+  write_verilog $views/doppler_tracker.v
+  puts "views: wrote doppler_tracker.lef and doppler_tracker.v"
+}
