@@ -375,6 +375,9 @@ For each captured sample x:
   ar = u^2 - v^2,  ai = 2 u v,
   fr = sat16((ar + 2^14) >>> 15),  fi = sat16((ai + 2^14) >>> 15).
 
+The saturation never acts for 8-bit inputs, because every result lies
+between -32,768 (at -128 - 128j) and about 11,300, so the RTL leaves it out.
+
 Transform
 ~~~~~~~~~
 
@@ -417,8 +420,8 @@ Bins 511 and 512 lie at ±1 GHz, where the fourth-power line of +f and of
 f - 2 GHz fall together. The picker resolves bin 512 within the same search:
 if M(511) > M(513) the peak is taken as sb = +512, otherwise sb = -512. Any
 other bin keeps its sb. The unambiguous range is therefore ±1 GHz less half
-a bin. The peak is applied to omega when M >= ``PEAK_THRESHOLD`` and the
-window holds at least one bin.
+a bin. The peak is applied to omega when M >= ``PEAK_THRESHOLD``. Bin 0 is always
+inside the window.
 
 The search status (signed bin, M, applied, cycle count) is pushed to the
 register port copies when the search completes.
@@ -426,13 +429,44 @@ register port copies when the search completes.
 Search time
 ~~~~~~~~~~~
 
-The search time is counted from the first cycle after the last capture word
-is written to the cycle in which the peak is known (and applied). It is fixed
-by the transform schedule and is reported in ``SEARCH_CYCLES``. With
-``BUTTERFLIES`` = 1 it must not exceed 6,000 cycles. The plan is 256 cycles
-of load (four points a cycle), ten passes of 512 butterfly cycles and about
-100 cycles of pass turnaround and pipeline drain, about 5,480 cycles. With
-``BUTTERFLIES`` = 2 the passes take 256 cycles each, about 2,920 in all.
+The search time runs from the first cycle after the last capture write to
+the cycle in which the peak is known and applied, both included. For a block
+that waits behind another transform it runs from that block's own transform
+start, so the figure is a constant of the schedule. It is reported in
+``SEARCH_CYCLES``. With ``BUTTERFLIES`` = 1 it must not exceed 6,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BUTTERFLIES
+     - Load
+     - Passes
+     - Gap, pipeline and peak
+     - Search time
+   * - 1
+     - 512 (two samples a cycle)
+     - 10 x 512
+     - 14
+     - 5,646 cycles
+   * - 2
+     - 256 (four samples a cycle)
+     - 10 x 256
+     - 15
+     - 2,831 cycles
+
+Passes follow each other with no wait, because every point is read again at
+least 54 cycles after it was written. The fourth-power lanes also square the
+last pass's outputs for the peak picker. With one butterfly the load takes
+two samples a cycle: four lanes would save 256 cycles for about 7,400 more
+cells, and the search already meets its bound.
+
+The twiddle store is read only during the passes. ``twiddle_busy`` is low
+through the load phase, rises after the last load cycle and falls after the
+last twiddle read. One cycle separates the last load cycle from the first
+twiddle read, so a twiddle load released by ``gate_control`` in the last load
+cycle lands before it. ``SEARCH_WINDOW`` is taken at the start of the last
+pass and ``PEAK_THRESHOLD`` when the peak is known, so a write during a search
+applies to all of its bins or to none.
 
 Pass sequence
 -------------
@@ -671,8 +705,8 @@ Sizes and margins
      - 218 ps typical + 10% derate
      - 240 ps, registered beside the macro
    * - search, one butterfly
-     - 256 + 10 x 512 + turnarounds
-     - about 5,480 of 6,000 cycles
+     - 512 + 10 x 512 + 14
+     - 5,646 of 6,000 cycles
    * - loop delay
      - broadcast, phase, table, two multiply, error, sum, filter, NCO
      - 9 of 10 cycles
