@@ -376,7 +376,7 @@ For each captured sample x:
   fr = sat16((ar + 2^14) >>> 15),  fi = sat16((ai + 2^14) >>> 15).
 
 The saturation never acts for 8-bit inputs, because every result lies
-between -32,768 (at -128 - 128j) and about 11,300, so the RTL leaves it out.
+between -32,768 (at -128 - 128j) and 12,612, so the RTL leaves it out.
 
 Transform
 ~~~~~~~~~
