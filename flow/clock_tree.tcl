@@ -190,6 +190,54 @@ if {[llength $moved]} {
   estimate_parasitics -placement
 }
 
+# Give clock pins whose slew is over the limit a buffer of their own beside them, a sibling of their driver.
+# A few ungated flops sit far from the centre, such as the reset synchronizer by its pin.
+sta::worst_slack_cmd max
+set slow {}
+foreach sink $sinks {
+  set pin [get_pins [lindex $sink 1]]
+  if {[get_property $pin slew_max] > $clock_sink_slew_limit} {
+    set iterm [[$block findInst [file dirname [lindex $sink 1]]] findITerm [file tail [lindex $sink 1]]]
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+}
+set sink_buffer_master [$db findMaster $sink_slew_buffer]
+set index 0
+dict for {name iterms} $slow {
+  set net [$block findNet $name]
+  set source $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set source [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  set buffer [odb::dbInst_create $block $sink_buffer_master clk_slew_buffer_$index]
+  set output [odb::dbNet_create $block clk_slew_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [llength $iterms] clock pins on $name over the slew limit, moved to clk_slew_buffer_$index beside them"
+  incr index
+}
+if {$index} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Balance the regions and the ungated leaf to the deepest mean latency.
 # The target stays at the first round's deepest mean, so that a small overshoot is not chased.
 # Delay goes in ahead of each tree's first buffers: after the gate's output, or before the leaf tap.

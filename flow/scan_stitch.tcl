@@ -137,6 +137,10 @@ foreach chain $order members $plan {
   puts "scan stitch: chain $chain holds [llength $members] flops, last [[lindex $members end] getName]"
 }
 
+# Put a buffer at every data port, now that the scan ports are wired too.
+# The clock ports, and the scan controls held by case analysis, are left to the tree and to repair.
+buffer_ports -inputs -outputs
+
 # Buffer the new long nets
 estimate_parasitics -placement
 repair_design

@@ -39,7 +39,9 @@ set clock_wire_layer M5
 set leaf_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_L}
-set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set sram_leaf_buffer BUFx12f_ASAP7_75t_L
+set sink_slew_buffer BUFx6f_ASAP7_75t_L
+set clock_sink_slew_limit 55.0
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_small_buffer BUFx2_ASAP7_75t_SL
 set balance_tolerance 8.0
@@ -57,5 +59,9 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set routing_adjustment 0.25
 
-# Fill, plain filler only: decap cells added after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill, plain filler of every Vt, since each implant needs its own.
+# Decap cells added after routing can break spacing to the wires.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

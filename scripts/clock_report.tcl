@@ -41,7 +41,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   puts "clock report: parasitics estimated from placement"
 }
 
-# Find the slew limit on clock paths, if the constraints set one
+# Find the slew limit on clock paths, if the constraints set one: it binds every pin of the trees.
+# Without one, the typical corner holds the clock pins of flops and SRAMs to the kit's clock-pin limit.
 set slew_limit ""
 set file [open constraints/$mode.sdc]
 foreach line [split [read $file] \n] {
@@ -50,8 +51,9 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-if {$corner eq "TT" && $slew_limit eq ""} {
-  set slew_limit $typical_clock_slew_limit
+set sink_slew_limit ""
+if {$corner eq "TT"} {
+  set sink_slew_limit $typical_clock_slew_limit
 }
 
 set failures {}
@@ -138,6 +140,7 @@ while {[llength $pending]} {
   dict set visited [$net getName] 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     set name [$inst getName]/[[$iterm getMTerm] getName]
     set slew [get_property [get_pins $name] slew_max]
     incr pin_count
@@ -145,13 +148,15 @@ while {[llength $pending]} {
       set worst_slew $slew
       set worst_pin $name
     }
-    if {$slew_limit ne "" && $slew > $slew_limit} {
+    set clock_pin [expr {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] ||
+      ([[$inst getMaster] isSequential] && ![string match ICG* $master]))}]
+    if {($slew_limit ne "" && $slew > $slew_limit) || ($clock_pin && $sink_slew_limit ne "" && $slew > $sink_slew_limit)} {
       incr over
+      say [format "  slew %.1f ps at %s" $slew $name]
     }
     if {![$iterm isInputSignal]} {
       continue
     }
-    set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -161,10 +166,17 @@ while {[llength $pending]} {
     }
   }
 }
+set limits {}
+if {$slew_limit ne ""} {
+  lappend limits "$slew_limit ps on every pin"
+}
+if {$sink_slew_limit ne ""} {
+  lappend limits "$sink_slew_limit ps on clock pins"
+}
 say [format "Clock slew: %d pins, worst %.1f ps at %s (limit %s)" $pin_count $worst_slew $worst_pin \
-  [expr {$slew_limit eq "" ? "none set" : "$slew_limit ps"}]]
+  [expr {[llength $limits] ? [join $limits ", "] : "none at this corner"}]]
 if {$over} {
-  lappend failures [format "%d clock pins over the %s ps slew limit, worst %.1f ps at %s" $over $slew_limit $worst_slew $worst_pin]
+  lappend failures [format "%d clock pins over the slew limit" $over]
 }
 
 # Verdict

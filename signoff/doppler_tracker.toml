@@ -92,119 +92,102 @@ sources.VDD = [
   ["M7", 9.160, 65.000],
   ["M7", 9.160, 85.000],
   ["M7", 9.160, 105.000],
-  ["M7", 9.160, 125.000],
   ["M7", 19.160, 5.000],
   ["M7", 19.160, 25.000],
   ["M7", 19.160, 45.000],
   ["M7", 19.160, 65.000],
   ["M7", 19.160, 85.000],
   ["M7", 19.160, 105.000],
-  ["M7", 19.160, 125.000],
   ["M7", 29.160, 5.000],
   ["M7", 29.160, 25.000],
   ["M7", 29.160, 45.000],
   ["M7", 29.160, 65.000],
   ["M7", 29.160, 85.000],
   ["M7", 29.160, 105.000],
-  ["M7", 29.160, 125.000],
   ["M7", 39.160, 5.000],
   ["M7", 39.160, 25.000],
   ["M7", 39.160, 45.000],
   ["M7", 39.160, 65.000],
   ["M7", 39.160, 85.000],
   ["M7", 39.160, 105.000],
-  ["M7", 39.160, 125.000],
   ["M7", 49.160, 5.000],
   ["M7", 49.160, 25.000],
   ["M7", 49.160, 45.000],
   ["M7", 49.160, 65.000],
   ["M7", 49.160, 85.000],
   ["M7", 49.160, 105.000],
-  ["M7", 49.160, 125.000],
   ["M7", 59.160, 5.000],
   ["M7", 59.160, 25.000],
   ["M7", 59.160, 45.000],
   ["M7", 59.160, 65.000],
   ["M7", 59.160, 85.000],
   ["M7", 59.160, 105.000],
-  ["M7", 59.160, 125.000],
   ["M7", 69.160, 5.000],
   ["M7", 69.160, 25.000],
   ["M7", 69.160, 45.000],
   ["M7", 69.160, 65.000],
   ["M7", 69.160, 85.000],
   ["M7", 69.160, 105.000],
-  ["M7", 69.160, 125.000],
   ["M7", 79.160, 5.000],
   ["M7", 79.160, 25.000],
   ["M7", 79.160, 45.000],
   ["M7", 79.160, 65.000],
   ["M7", 79.160, 85.000],
   ["M7", 79.160, 105.000],
-  ["M7", 79.160, 125.000],
   ["M7", 89.160, 5.000],
   ["M7", 89.160, 25.000],
   ["M7", 89.160, 45.000],
   ["M7", 89.160, 65.000],
   ["M7", 89.160, 85.000],
   ["M7", 89.160, 105.000],
-  ["M7", 89.160, 125.000],
   ["M7", 99.160, 5.000],
   ["M7", 99.160, 25.000],
   ["M7", 99.160, 45.000],
   ["M7", 99.160, 65.000],
   ["M7", 99.160, 85.000],
   ["M7", 99.160, 105.000],
-  ["M7", 99.160, 125.000],
   ["M7", 109.160, 5.000],
   ["M7", 109.160, 25.000],
   ["M7", 109.160, 45.000],
   ["M7", 109.160, 65.000],
   ["M7", 109.160, 85.000],
   ["M7", 109.160, 105.000],
-  ["M7", 109.160, 125.000],
   ["M7", 119.160, 5.000],
   ["M7", 119.160, 25.000],
   ["M7", 119.160, 45.000],
   ["M7", 119.160, 65.000],
   ["M7", 119.160, 85.000],
   ["M7", 119.160, 105.000],
-  ["M7", 119.160, 125.000],
   ["M7", 129.160, 5.000],
   ["M7", 129.160, 25.000],
   ["M7", 129.160, 45.000],
   ["M7", 129.160, 65.000],
   ["M7", 129.160, 85.000],
   ["M7", 129.160, 105.000],
-  ["M7", 129.160, 125.000],
   ["M7", 139.160, 5.000],
   ["M7", 139.160, 25.000],
   ["M7", 139.160, 45.000],
   ["M7", 139.160, 65.000],
   ["M7", 139.160, 85.000],
   ["M7", 139.160, 105.000],
-  ["M7", 139.160, 125.000],
   ["M7", 149.160, 5.000],
   ["M7", 149.160, 25.000],
   ["M7", 149.160, 45.000],
   ["M7", 149.160, 65.000],
   ["M7", 149.160, 85.000],
   ["M7", 149.160, 105.000],
-  ["M7", 149.160, 125.000],
   ["M7", 159.160, 5.000],
   ["M7", 159.160, 25.000],
   ["M7", 159.160, 45.000],
   ["M7", 159.160, 65.000],
   ["M7", 159.160, 85.000],
   ["M7", 159.160, 105.000],
-  ["M7", 159.160, 125.000],
   ["M7", 169.160, 5.000],
   ["M7", 169.160, 25.000],
   ["M7", 169.160, 45.000],
   ["M7", 169.160, 65.000],
   ["M7", 169.160, 85.000],
   ["M7", 169.160, 105.000],
-  ["M7", 169.160, 125.000],
 ]
 sources.VSS = [
   ["M7", 4.160, 15.000],
