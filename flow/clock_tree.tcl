@@ -52,7 +52,7 @@ set tree_nets [lmap net $tree_nets {$net getName}]
 puts "clock tree: trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -136,59 +136,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Move an SRAM buffer one level up the tree where its pins are late against the search flops,
-# and keep the move only if it brings them closer.
 set sinks [clock_sinks]
-proc sram_offsets {buffers sinks} {
-  set arrivals [sink_arrivals $sinks]
-  set flops [lsearch -all -inline -not -regexp -index 1 [dict get $arrivals search] {/(r|w)?clk$}]
-  set mean [lindex [latency_summary $flops] 1]
-  set offsets {}
-  foreach buffer $buffers {
-    set latest -1e9
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        set latest [expr {max($latest, $arrival)}]
-      }
-    }
-    lappend offsets [expr {$latest - $mean}]
-  }
-  return $offsets
-}
-set before [sram_offsets $sram_buffers $sinks]
-set moved {}
-foreach buffer $sram_buffers offset $before {
-  set input [[$buffer findITerm A] getNet]
-  set parent ""
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  if {$offset > $balance_tolerance && $parent ne "" && [clock_region $parent] eq "search"} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
-    lappend moved [list $buffer $input]
-  }
-}
-if {[llength $moved]} {
-  estimate_parasitics -placement
-  set after [sram_offsets $sram_buffers $sinks]
-  foreach entry $moved {
-    lassign $entry buffer input
-    set index [lsearch $sram_buffers $buffer]
-    set old [lindex $before $index]
-    set new [lindex $after $index]
-    if {abs($new) < abs($old)} {
-      puts [format "clock tree: %s moved up a level, %.1f ps from the search flops' mean instead of %.1f" [$buffer getName] $new $old]
-    } else {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $input
-    }
-  }
-  estimate_parasitics -placement
-}
 
 # Give clock pins whose slew is over the limit a buffer of their own beside them, a sibling of their driver.
 # A few ungated flops sit far from the centre, such as the reset synchronizer by its pin.
@@ -234,6 +182,103 @@ dict for {name iterms} $slow {
 }
 if {$index} {
   global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Move a leaf buffer one level up its tree where its pins are late against the region's flops, and
+# keep the move only where it brings them closer. The tree builder's own leaves move only when far
+# out, on a branch one level deeper than the rest, since each move loads the level above. A leaf as
+# far out early gets a delay buffer ahead of it instead.
+proc leaf_offsets {buffers sinks} {
+  set arrivals [sink_arrivals $sinks]
+  set means [dict create]
+  dict for {region entries} $arrivals {
+    set flops [lsearch -all -inline -not -regexp -index 1 $entries {/(r|w)?clk$}]
+    dict set means $region [lindex [latency_summary $flops] 1]
+  }
+  set offsets {}
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    set latest -1e9
+    set earliest 1e9
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+      }
+    }
+    set mean [dict get $means [clock_region $output]]
+    lappend offsets [list [expr {$latest - $mean}] [expr {$earliest - $mean}]]
+  }
+  return $offsets
+}
+set hung {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [clock_region $output] ni {lanes search loop ungated}} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+      lappend hung $inst
+      break
+    }
+  }
+}
+set before [leaf_offsets $hung $sinks]
+set moved {}
+set early_leaves {}
+foreach buffer $hung offsets $before {
+  lassign $offsets offset early
+  set limit [expr {[regexp {^clk_(sram|slew)_buffer_} [$buffer getName]] ? $trim_limit : $branch_trim_limit}]
+  set input [[$buffer findITerm A] getNet]
+  set parent ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set region [clock_region [[$buffer findITerm Y] getNet]]
+  if {$offset > $limit && $parent ne "" && [clock_region $parent] eq $region} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    lappend moved [list $buffer $input $offset]
+  } elseif {$early < -$branch_trim_limit && ![regexp {^clk_(sram|slew)_buffer_} [$buffer getName]]} {
+    lappend early_leaves [list $buffer $early]
+  }
+}
+if {[llength $moved]} {
+  estimate_parasitics -placement
+  set after [leaf_offsets [lmap entry $moved {lindex $entry 0}] $sinks]
+  foreach entry $moved offsets $after {
+    lassign $entry buffer input old
+    set new [lindex $offsets 0]
+    if {abs($new) < abs($old)} {
+      puts [format "clock tree: %s moved up a level, %.1f ps from its region's mean instead of %.1f" [$buffer getName] $new $old]
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $input
+    }
+  }
+  estimate_parasitics -placement
+}
+
+foreach entry $early_leaves {
+  lassign $entry buffer early
+  set index [lsearch $early_leaves $entry]
+  lassign [$buffer getLocation] x y
+  insert_buffer -buffer_cell $balance_small_buffer -net [get_nets [[[$buffer findITerm A] getNet] getName]] \
+    -load_pins [get_pins [$buffer getName]/A] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clk_branch_delay_$index -net_name clk_branch_delayed_$index
+  puts [format "clock tree: %s is %.1f ps early against its region's mean, delayed by clk_branch_delay_%d" [$buffer getName] [expr {-$early}] $index]
+}
+if {[llength $early_leaves]} {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -44,7 +44,9 @@ set sink_slew_buffer BUFx6f_ASAP7_75t_L
 set clock_sink_slew_limit 55.0
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_small_buffer BUFx2_ASAP7_75t_SL
-set balance_tolerance 8.0
+set balance_tolerance 10.0
+set trim_limit 12.0
+set branch_trim_limit 25.0
 
 # Clock-pin slew at the typical corner, for ASAP7
 set typical_clock_slew_limit 60.0

@@ -115,6 +115,13 @@ if {$skew > $skew_limit} {
   lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
 }
 
+# Earliest and latest sinks
+say "Earliest and latest clk_samp sinks ($mode, $corner)"
+foreach entry [concat [lrange $samp_values 0 4] [lrange $samp_values end-9 end]] {
+  lassign $entry arrival pin
+  say [format "  %7.1f ps  %s" $arrival $pin]
+}
+
 # SRAM clock pins
 say "SRAM clock pins ($mode, $corner)"
 foreach entry $samp_values {
