@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run of the flow that decided something has a record beside this file.
+Slack is the worst over SS and FF from the flow's own timing of that stage
+(placement or global-route estimates before detailed route, extracted
+parasitics after it), in the functional mode unless the record says
+otherwise. Area is standard-cell area without taps, fill or SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `place_aaf3f75 <place_aaf3f75.rst>`_
+     - ``aaf3f75``
+     - detailed placement, ideal clocks, SS only
+     - +3.0
+     - 0
+     - -10.2
+     - not routed
+     - not run
+     - 8,370.8
+   * - `clock_tree_aaf3f75 <clock_tree_aaf3f75.rst>`_
+     - ``aaf3f75``
+     - global route
+     - -13.5
+     - -36.0
+     - +9.3
+     - 0
+     - not run
+     - 8,948.5
+   * - `first_pass_41a01f9 <first_pass_41a01f9.rst>`_
+     - ``41a01f9``
+     - global route (detailed route stopped on DRT-0509)
+     - -7.3
+     - -19.6
+     - +11.2
+     - 0
+     - not run
+     - 8,846.4
