@@ -26,7 +26,7 @@ OPENROAD := /usr/bin/time -f "elapsed %e s, peak memory %M KB" openroad -no_init
 FLOW_TCL := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan pdn scan place stitch trunk detail_place clock_tree repair global_route \
-	detail_route final timing check clock_report views signoff feed_points validate early \
+	detail_route final picture timing check clock_report views signoff feed_points validate early \
 	check_floorplan check_floorplan_bad ci clean FORCE
 
 all: final timing check clock_report
@@ -160,6 +160,13 @@ $(DB)/final.gds: $(STAMPS)/final.hash $(DB)/12_detail_route.odb
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=doppler_tracker -rd in_def=$(DB)/final.def \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/objects/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/stream.log; exit $${PIPESTATUS[0]}
+
+# Picture of the final layout, metal layers only
+picture: runs/layout.png
+
+runs/layout.png: $(DB)/final.gds flow/layout_picture.py
+	klayout -zz -rd gds=$(DB)/final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd shown=20,30,40,50,60,70 \
+	  -rd picture=$@ -rd width=900 -rd height=660 -r flow/layout_picture.py
 
 # Timing at SS and FF in both modes, one corner a session
 timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(REPORTS)/timing_$(mode)_$(corner).txt))

@@ -66,7 +66,7 @@ proc say {text} {
   }
 }
 
-# Trunk latency, port driver included
+# Report the trunk latency, port driver included
 set sinks [clock_sinks]
 set arrivals [sink_arrivals $sinks]
 say "Trunk, clk_samp pin to root gate ($mode, $corner)"
@@ -78,7 +78,7 @@ foreach gate {u_gate_lanes u_gate_search u_gate_loop} {
   }
 }
 
-# Latency of each region
+# Report each region's latency
 say "Latency by region ($mode, $corner)"
 say [format "  %-10s %6s %8s %8s %8s" region sinks min mean max]
 set samp_values {}
@@ -96,7 +96,7 @@ foreach region {ungated lanes search loop clk_reg clk_tune} {
   }
 }
 
-# Insertion delay and skew over every clk_samp flop and SRAM clock pin
+# Check insertion delay and skew over every clk_samp flop and SRAM clock pin
 set untimed [lsearch -all -inline -index 0 $samp_values nan]
 if {[llength $untimed]} {
   lappend failures "[llength $untimed] clk_samp sinks see no clock, such as [lindex $untimed 0 1]"
@@ -115,14 +115,14 @@ if {$skew > $skew_limit} {
   lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
 }
 
-# Earliest and latest sinks
+# List the earliest and latest sinks
 say "Earliest and latest clk_samp sinks ($mode, $corner)"
 foreach entry [concat [lrange $samp_values 0 4] [lrange $samp_values end-9 end]] {
   lassign $entry arrival pin
   say [format "  %7.1f ps  %s" $arrival $pin]
 }
 
-# SRAM clock pins
+# List the SRAM clock pins
 say "SRAM clock pins ($mode, $corner)"
 foreach entry $samp_values {
   lassign $entry arrival pin
@@ -131,7 +131,7 @@ foreach entry $samp_values {
   }
 }
 
-# Slew at every pin of the clock trees, from each clock port through buffers and gates
+# Check the slew at every pin of the clock trees, from each clock port through buffers and gates
 set worst_slew 0.0
 set worst_pin ""
 set over 0
@@ -186,7 +186,7 @@ if {$over} {
   lappend failures [format "%d clock pins over the slew limit" $over]
 }
 
-# Verdict
+# Give the verdict
 if {[llength $failures]} {
   foreach failure $failures {
     say "FAIL $mode $corner: $failure"
