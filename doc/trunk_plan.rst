@@ -88,7 +88,87 @@ small overshoot is not chased.
 Measured latencies
 ------------------
 
-MEASURED
+The figures below are from the routed database of commit ``41a01f9``
+(run ``full_41a01f9``), with parasitics extracted from the routed wires, in
+the functional mode. Shift mode gives the same latencies, since the gates
+are open in both. Latencies are late arrivals from the clk_samp pin, the
+port driver counted.
+
+.. list-table:: Trunk, clk_samp pin to each gate's clock input
+   :header-rows: 1
+
+   * - Gate
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_gate_lanes``
+     - 51.0
+     - 38.2
+     - 31.4
+   * - ``u_gate_search``
+     - 51.0
+     - 38.2
+     - 31.4
+   * - ``u_gate_loop``
+     - 51.0
+     - 38.2
+     - 31.4
+
+.. list-table:: Latency by region at SS (FF in brackets), in ps
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - Minimum
+     - Mean
+     - Maximum
+   * - lanes
+     - 1,799
+     - 142.4 (85.2)
+     - 176.4 (104.7)
+     - 193.0 (113.9)
+   * - search
+     - 2,214
+     - 185.7 (110.5)
+     - 194.5 (117.7)
+     - 213.5 (126.7)
+   * - loop
+     - 565
+     - 187.6 (112.7)
+     - 188.3 (113.1)
+     - 189.1 (113.5)
+   * - ungated
+     - 49
+     - 181.6 (107.6)
+     - 196.5 (117.5)
+     - 200.9 (120.3)
+
+.. list-table:: Against the limits
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - trunk, pin to gate, SS
+     - 100 ps
+     - 51.0 ps
+   * - insertion delay, SS (at the capture SRAM's ``wclk``)
+     - 350 ps
+     - 213.5 ps
+   * - skew across the regions and the ungated leaf, SS
+     - 80 ps
+     - 71.1 ps (52.4 ps at TT, 41.4 ps at FF)
+   * - clock-pin slew, TT
+     - 60 ps
+     - 43.0 ps at worst over every tree pin by ``make clock_report``
+
+Extraction puts every latency about 80 ps below the placement estimate,
+which takes the clock wires as M5. The trimming, made on that estimate,
+left the lanes tree's shallow branch (``lane_slice[1]``'s derotator) 34 ps
+early at SS, and that branch sets most of the skew. Note that the sign-off
+clocks check reads 110.7 ps of slew at TT on one ungated pin
+(``u_gate_control/u_sync_rst/stage[2]``), where this report reads 10 ps. The
+difference is open.
 
 Measuring
 ---------

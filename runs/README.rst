@@ -5,7 +5,7 @@ Each run of the flow that decided something has a record beside this file.
 Slack is the worst over SS and FF from the flow's own timing of that stage
 (placement or global-route estimates before detailed route, extracted
 parasitics after it), in the functional mode unless the record says
-otherwise. Area is standard-cell area without taps, fill or SRAMs.
+otherwise. The last run's figures are sign-off's, with TNS over the failing endpoints. Area is standard-cell area without taps, fill or SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,12 @@ otherwise. Area is standard-cell area without taps, fill or SRAMs.
      - 0
      - not run
      - 8,846.4
+   * - `full_41a01f9 <full_41a01f9.rst>`_
+     - ``41a01f9``
+     - GDS and full sign-off (FAIL: slack, electrical, clocks)
+     - -3.1
+     - -5.8
+     - +8.0
+     - 0
+     - 0
+     - 8,844.8
