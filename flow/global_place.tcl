@@ -7,6 +7,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Give each constant input a tie cell of its own beside it.
+# repair_design leaves tie nets alone, and one tie cell in the lane phase sum drove 266 inputs at 827 ps of slew.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 $port
+}
+
 # Buffer long and high-fanout nets
 estimate_parasitics -placement
 repair_design

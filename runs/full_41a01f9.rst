@@ -27,7 +27,11 @@ round on the extracted database, is the next step.
 The data-slew misses all sit in the lane phase sum. One 267-pin net there
 (the router warned of it as ``u_lanes/u_phase_gen/_0831_``) reaches 827 ps
 at SS against the 320 ps Liberty limit. ``repair_design`` ran at placement,
-after the tree and at global route and left it, and why is not yet known.
+after the tree and at global route and left it, because the net is a
+constant: a ``TIELOx1`` drives all 266 inputs (and a ``TIEHIx1`` drives 256
+in the capture buffer). Global placement now runs ``repair_tie_fanout``,
+which gave 1,784 tie cells and no signal net over 150 pins on the placed
+database. That change has not been routed or signed off yet.
 
 The clocks check reads 110.7 ps of slew at TT on one ungated clock pin,
 the reset synchronizer's last stage, which hangs on a slew buffer. The
