@@ -113,8 +113,11 @@ What is closed:
 
 What is open, each listed in `signoff/pending`:
 - Setup at SS misses by 3.1 ps on two butterfly endpoints after extraction.
-- 249 pins of one 267-pin net in the lane phase sum exceed the Liberty slew
-  limit; repair left the net unbuffered.
+- 249 to 279 pins exceed the Liberty slew limit: one constant-0 tie cell
+  drives 266 inputs in the lane phase sum and a constant-1 tie cell 256 in
+  the capture buffer, and repair leaves constant nets alone. Global placement
+  now runs `repair_tie_fanout` (commit `880f571`, 1,784 tie cells on the
+  placed design); that change has not yet been routed or signed off.
 - One clock pin (the clk_samp reset synchronizer) has 110.7 ps of slew at TT;
   the flow's own clock report reads 43 ps at worst on the same database, and
   the difference is not yet explained.
