@@ -168,19 +168,23 @@ runs/layout.png: $(DB)/final.gds flow/layout_picture.py
 	klayout -zz -rd gds=$(DB)/final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd shown=20,30,40,50,60,70 \
 	  -rd picture=$@ -rd width=900 -rd height=660 -r flow/layout_picture.py
 
+# Parasitics of the routed layout, extracted once for the reports and views
+$(DB)/final.spef: $(DB)/final.gds flow/extract.tcl flow/load.tcl
+	STAGE_IN=$(DB)/final.odb SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log; exit $${PIPESTATUS[0]}
+
 # Timing at SS and FF in both modes, one corner a session
 timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(REPORTS)/timing_$(mode)_$(corner).txt))
 
-$(REPORTS)/timing_%.txt: $(DB)/final.gds constraints/func.sdc constraints/shift.sdc flow/timing.tcl
-	STAGE_IN=$(DB)/final.odb MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
+$(REPORTS)/timing_%.txt: $(DB)/final.spef constraints/func.sdc constraints/shift.sdc flow/timing.tcl
+	STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ \
 	  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_$*.log; exit $${PIPESTATUS[0]}
 
 # Clock tree limits at SS and FF in both modes, and clock slew at TT
-clock_report: $(DB)/final.gds
+clock_report: $(DB)/final.spef
 	@status=0; \
 	for run in func:SS func:FF func:TT shift:SS shift:FF shift:TT; do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
-	  STAGE_IN=$(DB)/final.odb MODE=$$mode CORNER=$$corner REPORT=$(REPORTS)/clock_$${mode}_$$corner.txt \
+	  STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef MODE=$$mode CORNER=$$corner REPORT=$(REPORTS)/clock_$${mode}_$$corner.txt \
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
 	  tail -n 1 $(REPORTS)/clock_$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no report"; status=1; }; \
 	done; exit $$status
@@ -199,12 +203,12 @@ check_floorplan_bad:
 	  SETTINGS=tests/cases/floorplan_bad/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 # Hand-off views: GDS, abstract, timing models, netlist, parasitics and constraints
-views: $(DB)/final.gds flow/views.tcl
+views: $(DB)/final.spef flow/views.tcl
 	@mkdir -p $(VIEWS)
 	cp $(DB)/final.gds $(VIEWS)/doppler_tracker.gds
 	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS)/doppler_tracker_$$mode.sdc; done
-	STAGE_IN=$(DB)/final.odb VIEWS=$(VIEWS) CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_SS.log; exit $${PIPESTATUS[0]}
-	STAGE_IN=$(DB)/final.odb VIEWS=$(VIEWS) CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_FF.log; exit $${PIPESTATUS[0]}
+	STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef VIEWS=$(VIEWS) CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_SS.log; exit $${PIPESTATUS[0]}
+	STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef VIEWS=$(VIEWS) CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_FF.log; exit $${PIPESTATUS[0]}
 
 # Full sign-off: a clean clone of HEAD built to GDS and views, the sign-off command and the project's own scripts
 CLEAN := $(BUILD)/clean

@@ -149,9 +149,38 @@ foreach sink $sinks {
     dict lappend slow [[$iterm getNet] getName] $iterm
   }
 }
+# The slow pins of one net are split into groups by location first: a buffer at the centre of
+# pins 110 um apart leaves the far one at the end of a long wire (the reset synchronizer's last
+# stage read 110.7 ps at TT in the first sign-off for that reason).
+proc slew_groups {iterms radius} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {abs($pin_x - $group_x) + abs($pin_y - $group_y) <= $radius} {
+        lappend members $iterm
+        lset groups $i [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $pin_x $pin_y [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
 set sink_buffer_master [$db findMaster $sink_slew_buffer]
 set index 0
+set slew_groups {}
 dict for {name iterms} $slow {
+  foreach group [slew_groups $iterms [expr {round($slew_group_radius * $dbu)}]] {
+    lappend slew_groups $name $group
+  }
+}
+foreach {name iterms} $slew_groups {
   set net [$block findNet $name]
   set source $net
   foreach iterm [$net getITerms] {

@@ -22,8 +22,13 @@ puts [format "global route: before repair, setup WNS %.1f ps TNS %.1f ps, hold W
 # Repair what the routes cost, then reroute the nets that moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold buffers and legalization took the 6.5 ps left after setup repair in the first full run
+# (run full_41a01f9), so setup is repaired again on the legalized cells.
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose

@@ -41,7 +41,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set sram_leaf_buffer BUFx12f_ASAP7_75t_L
 set sink_slew_buffer BUFx6f_ASAP7_75t_L
-set clock_sink_slew_limit 55.0
+# Clock-pin slew at SS on placement estimates; routed, the first full run read 58.4 ps at TT
+# (limit 60) on a pin that this limit of 55 had passed, so the flow keeps 10 ps in hand
+set clock_sink_slew_limit 45.0
+set slew_group_radius 20.0
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_small_buffer BUFx2_ASAP7_75t_SL
 set balance_tolerance 10.0
@@ -53,6 +56,9 @@ set typical_clock_slew_limit 60.0
 
 # Timing repair after the clock tree, margins in ps
 set setup_margin 5
+# At global route: detailed routing and sign-off extraction cost 3.1 ps more than the estimate
+# from the global routes in the first full run (run full_41a01f9)
+set route_setup_margin 20
 set hold_margin 15
 set hold_buffer_percent 30
 

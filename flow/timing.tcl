@@ -7,21 +7,8 @@ if {[info exists ::env(CORNER)]} {
 source flow/load.tcl
 set report $::env(REPORT)
 
-# Read parasitics: the router's wires once routed, else placement estimates
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  estimate_parasitics -placement
-}
+# Read parasitics: the extracted SPEF once routed, else placement estimates
+puts "timing: [read_parasitics]"
 
 # Read the constraints again once the tree is built, so that port budgets count from the mean clock arrival
 set tree_built [expr {[$block findInst clk_sram_buffer_0] ne "NULL"}]

@@ -19,11 +19,9 @@ foreach line [split $text \n] {
 close $file
 source flow/load.tcl
 
-# Extract parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/doppler_tracker_$lib_corner.spef
-read_spef $views/doppler_tracker_$lib_corner.spef
+# Parasitics extracted from the routed wires (flow/extract.tcl), one file for every corner
+puts "views: [read_parasitics]"
+file copy -force $::env(SPEF) $views/doppler_tracker.spef
 
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
@@ -31,7 +29,7 @@ read_sdc $sdc_file
 
 # Timing model of this corner
 write_timing_model -library_name doppler_tracker_$lib_corner $views/doppler_tracker_$lib_corner.lib
-puts "views: wrote doppler_tracker_$lib_corner.lib and doppler_tracker_$lib_corner.spef"
+puts "views: wrote doppler_tracker_$lib_corner.lib and doppler_tracker.spef"
 
 # Abstract and netlist, once
 if {$lib_corner eq "SS"} {

@@ -20,26 +20,8 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
 
-# Read parasitics: a SPEF if given, else the router's wires, else placement estimates
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  puts "clock report: parasitics from $::env(SPEF)"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  puts "clock report: parasitics extracted from the routed wires"
-} else {
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  estimate_parasitics -placement
-  puts "clock report: parasitics estimated from placement"
-}
+# Read parasitics: the extracted SPEF once routed, else placement estimates
+puts "clock report: [read_parasitics]"
 
 # Find the slew limit on clock paths, if the constraints set one: it binds every pin of the trees.
 # Without one, the typical corner holds the clock pins of flops and SRAMs to the kit's clock-pin limit.
