@@ -26,7 +26,7 @@ OPENROAD := /usr/bin/time -f "elapsed %e s, peak memory %M KB" openroad -no_init
 FLOW_TCL := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan pdn scan place stitch trunk detail_place clock_tree repair global_route \
-	detail_route final picture timing check clock_report views signoff feed_points validate early \
+	detail_route eco final picture timing check final_shares clock_report views signoff feed_points validate early \
 	check_floorplan check_floorplan_bad ci clean FORCE
 
 all: final timing check clock_report
@@ -77,7 +77,10 @@ $(STAMPS)/11_global_route.hash: $(STAMPS)/10_repair.hash FORCE
 $(STAMPS)/12_detail_route.hash: $(STAMPS)/11_global_route.hash FORCE
 	$(call stamp,cat $< flow/detail_route.tcl $(FLOW_TCL))
 
-$(STAMPS)/final.hash: $(STAMPS)/12_detail_route.hash FORCE
+$(STAMPS)/13_eco.hash: $(STAMPS)/12_detail_route.hash FORCE
+	$(call stamp,cat $< flow/eco.tcl $(FLOW_TCL))
+
+$(STAMPS)/final.hash: $(STAMPS)/13_eco.hash FORCE
 	$(call stamp,cat $< flow/final.tcl $(FLOW_TCL))
 
 # Synthesis, from a snapshot of the committed RTL
@@ -103,6 +106,7 @@ clock_tree: $(DB)/9_clock_tree.odb
 repair: $(DB)/10_repair.odb
 global_route: $(DB)/11_global_route.odb
 detail_route: $(DB)/12_detail_route.odb
+eco: $(DB)/13_eco.odb
 final: $(DB)/final.gds
 
 # Run one stage script: its input database, then the stage's own log
@@ -152,8 +156,11 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(DB)/final.gds: $(STAMPS)/final.hash $(DB)/12_detail_route.odb
-	$(call stage,$(DB)/12_detail_route.odb,flow/final.tcl)
+$(DB)/13_eco.odb: $(STAMPS)/13_eco.hash $(DB)/12_detail_route.odb
+	$(call stage,$(DB)/12_detail_route.odb,flow/eco.tcl)
+
+$(DB)/final.gds: $(STAMPS)/final.hash $(DB)/13_eco.odb
+	$(call stage,$(DB)/13_eco.odb,flow/final.tcl)
 	@mkdir -p $(BUILD)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/objects/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(DB)
@@ -195,6 +202,11 @@ check: $(DB)/8_detail_place.odb
 	STAGE_IN=$< $(OPENROAD) scripts/gated_share.tcl
 	STAGE_IN=$< $(OPENROAD) scripts/slvt_share.tcl
 
+# Gated share and SLVT share of the final layout, after every repair
+final_shares: $(DB)/final.gds
+	STAGE_IN=$(DB)/final.odb $(OPENROAD) scripts/gated_share.tcl
+	STAGE_IN=$(DB)/final.odb $(OPENROAD) scripts/slvt_share.tcl
+
 check_floorplan: $(DB)/5_global_place.odb
 	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$< $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -219,10 +231,9 @@ signoff:
 	@cd $(CLEAN) && status=0; \
 	signoff run signoff/doppler_tracker.toml --out build/flow/signoff-full || status=1; \
 	$(MAKE) clock_report || status=1; \
-	$(MAKE) check || status=1; \
-	for script in scripts/scan_shift.sh scripts/power_ratio.sh; do \
-	  if [ -x $$script ]; then $$script || status=1; else echo "FAIL $$script: missing"; status=1; fi; \
-	done; \
+	$(MAKE) check final_shares || status=1; \
+	scripts/scan_shift.sh $(DB)/final.odb || status=1; \
+	scripts/power_ratio.sh $(DB)/final.odb $(DB)/final.spef || status=1; \
 	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), in $(CLEAN)"; \
 	exit $$status
 

@@ -1,0 +1,144 @@
+# Timing ECO on the routed database, from extracted parasitics at SS and FF
+#
+# Repairs only where the extracted slack misses the stage's margins; otherwise the routed database
+# passes through unchanged. A round: extract and read the parasitics, repair slew and capacitance,
+# setup and hold, legalize only the new and resized cells, take the wires off every net whose pins
+# changed or moved, route those nets again, and extract once more to report the result.
+
+source flow/settings.tcl
+set timing_corners {SS FF}
+
+# Margins in ps: repair where the extracted slack is under the target, and then repair to the margin
+set eco_setup_target 3
+set eco_setup_margin 10
+set eco_hold_target 5
+set eco_hold_margin 10
+source flow/load.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set spef [file rootname $::env(STAGE_OUT)].spef
+
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_line {label} {
+  set line [format "eco: %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d slew and %d capacitance misses" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  return $line
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+proc eco_round {spef} {
+  # Remember each cell's master and place, and each net's pins, before the repair
+  set before_master [dict create]
+  set before_place [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
+    dict set before_place [$inst getName] [$inst getLocation]
+  }
+  set before_pins [dict create]
+  foreach net [$::block getNets] {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::eco_setup_margin
+  repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+  repair_timing -setup -setup_margin $::eco_setup_margin
+
+  # Legalize only what the repair added or resized: every other cell keeps its routed place
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_master [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  puts "eco: [llength $changed] cells added or resized"
+
+  # Take the wires off each net whose pins changed or whose cells moved
+  set moved [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_place $name] || [dict get $before_place $name] ne [$inst getLocation]
+        || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set touched [expr {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    } elseif {$touched} {
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+  global_connect
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+  }
+
+  # Report the result on fresh extraction
+  extract_and_read $spef
+  slack_line "after repair"
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
+# Time the routed wires with the tree built; scan enable and test mode stay free, as at global route,
+# so that shift paths keep their hold repair
+extract_and_read $spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+slack_line "routed"
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_wns >= $eco_setup_target && $hold_wns >= $eco_hold_target && $electrical == 0} {
+  puts "eco: no repair needed, the routed database passes through"
+} else {
+  eco_round $spef
+}
+write_db $::env(STAGE_OUT)
+puts "eco: wrote $::env(STAGE_OUT)"
+
