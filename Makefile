@@ -78,7 +78,7 @@ $(STAMPS)/12_detail_route.hash: $(STAMPS)/11_global_route.hash FORCE
 	$(call stamp,cat $< flow/detail_route.tcl $(FLOW_TCL))
 
 $(STAMPS)/13_eco.hash: $(STAMPS)/12_detail_route.hash FORCE
-	$(call stamp,cat $< flow/eco.tcl $(FLOW_TCL))
+	$(call stamp,cat $< flow/eco.tcl flow/extract.tcl $(FLOW_TCL))
 
 $(STAMPS)/final.hash: $(STAMPS)/13_eco.hash FORCE
 	$(call stamp,cat $< flow/final.tcl $(FLOW_TCL))
@@ -157,7 +157,9 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(DB)/13_eco.odb: $(STAMPS)/13_eco.hash $(DB)/12_detail_route.odb
-	$(call stage,$(DB)/12_detail_route.odb,flow/eco.tcl)
+	STAGE_IN=$(DB)/12_detail_route.odb SPEF_OUT=$(DB)/12_detail_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/13_extract.log; exit $${PIPESTATUS[0]}
+	STAGE_IN=$(DB)/12_detail_route.odb STAGE_OUT=$@ SPEF=$(DB)/12_detail_route.spef REPORTS=$(REPORTS) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/13_eco.log; exit $${PIPESTATUS[0]}
 
 $(DB)/final.gds: $(STAMPS)/final.hash $(DB)/13_eco.odb
 	$(call stage,$(DB)/13_eco.odb,flow/final.tcl)

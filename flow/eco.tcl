@@ -1,9 +1,9 @@
 # Timing ECO on the routed database, from extracted parasitics at SS and FF
 #
 # Repairs only where the extracted slack misses the stage's margins; otherwise the routed database
-# passes through unchanged. A round: extract and read the parasitics, repair slew and capacitance,
+# passes through unchanged. A round: read the extracted parasitics, repair slew and capacitance,
 # setup and hold, legalize only the new and resized cells, take the wires off every net whose pins
-# changed or moved, route those nets again, and extract once more to report the result.
+# changed or moved, and route those nets again.
 
 source flow/settings.tcl
 set timing_corners {SS FF}
@@ -16,14 +16,15 @@ set eco_hold_margin 10
 source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set spef [file rootname $::env(STAGE_OUT)].spef
-
-proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
+# Parasitics come from a SPEF that flow/extract.tcl wrote in a session of its own: extraction
+# reorders the database's wires, and a database written after it streamed to a GDS with 14,135
+# M2 enclosure and 12 wire-end errors (run signoff_b80ae65, the first try of this stage).
+proc read_corners {} {
+  if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+    error "eco: no parasitics file in SPEF"
+  }
   foreach corner {SS FF} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(SPEF)
   }
 }
 
@@ -40,7 +41,7 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-proc eco_round {spef} {
+proc eco_round {} {
   # Remember each cell's master and place, and each net's pins, before the repair
   set before_master [dict create]
   set before_place [dict create]
@@ -116,16 +117,14 @@ proc eco_round {spef} {
     error "eco: nets are left unrouted"
   }
 
-  # Report the result on fresh extraction
-  extract_and_read $spef
-  slack_line "after repair"
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay min -group_path_count 5 -format end
+  # Extraction here would reorder the wires that are written next, so the result is timed by
+  # make timing on the final database
+  puts "eco: repaired and routed again; the final timing report reads the new extraction"
 }
 
 # Time the routed wires with the tree built; scan enable and test mode stay free, as at global route,
 # so that shift paths keep their hold repair
-extract_and_read $spef
+read_corners
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -137,7 +136,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 if {$setup_wns >= $eco_setup_target && $hold_wns >= $eco_hold_target && $electrical == 0} {
   puts "eco: no repair needed, the routed database passes through"
 } else {
-  eco_round $spef
+  eco_round
 }
 write_db $::env(STAGE_OUT)
 puts "eco: wrote $::env(STAGE_OUT)"
