@@ -92,8 +92,10 @@ the README's table of results.
      - The ungated leaf is balanced to the regions' latency and holds only
        the enables, drain state and synchronizers. Configuration is held in
        the region that uses it.
-     - Clock report after clock tree synthesis (latency of each region and
-       the leaf, skew, hold buffers); not run yet
+     - ``make clock_report`` on the routed database (run
+       ``full_986d5e7``): the ungated leaf's mean latency is 256.6 ps at SS
+       against 253.1 to 259.0 ps for the regions, and sign-off's hold
+       checks pass in both modes at every corner
    * - 9
      - Each gate's tree is built to its own sinks. Mean latencies differ by
        about 80 ps, and by about 105 ps with the spread inside a region,
@@ -101,7 +103,8 @@ the README's table of results.
      - high
      - A balancing stage after clock tree synthesis adds delay at the faster
        gates until every region matches the deepest.
-     - Clock report after the balancing stage; not run yet
+     - ``make clock_report`` (run ``full_986d5e7``): region means within
+       5.9 ps at SS, skew 56.3 ps at SS, 52.0 ps at TT and 52.7 ps at FF
    * - 10
      - Port driver, trunk, gate and a balanced region tree give 330 to
        345 ps at the flops. The 25 fF SRAM clock pins on ordinary leaves add
@@ -109,8 +112,9 @@ the README's table of results.
      - high
      - SLVT trunk and upper tree levels, SRAM clock pins on leaf buffers of
        their own at the region's latency, budget 75 + 35 + 210 = 320 ps.
-     - Clock report of insertion delay at SS and clock slew at TT; not run
-       yet
+     - ``make clock_report`` (run ``full_986d5e7``): insertion 282.0 ps at
+       SS, SRAM clock pins 261.6 to 273.0 ps; sign-off's clocks check
+       passes, clock-pin slew at TT included
    * - 11
      - Late in a pass omega sits at the offload threshold. The beam fades
        for 10 ms, the loop coasts and rho carries omega further out. A step

@@ -63,8 +63,9 @@ beside its pin edge, driven from the same net as the nearest leaf buffer of
 the search tree. The two clock pins of a 128x64 load about 50 fF, which on
 an ordinary leaf would add about 23 ps. A few ungated flops stand far from
 the centre (the reset synchronizer by its pin, for one), and any clock pin
-whose slew at SS is over 55 ps is moved onto a ``BUFx6f`` beside it
-(``clk_slew_buffer_N``) in the same way.
+whose slew at SS is over 45 ps on placement estimates is moved onto a
+``BUFx6f`` beside it (``clk_slew_buffer_N``, one for each group of such
+pins within 20 um) in the same way.
 
 The tree builder can leave one branch a level deeper than the rest. Each
 SRAM and slew buffer more than 12 ps late against its region's flops, and
@@ -88,11 +89,14 @@ small overshoot is not chased.
 Measured latencies
 ------------------
 
-The figures below are from the routed database of commit ``41a01f9``
-(run ``full_41a01f9``), with parasitics extracted from the routed wires, in
-the functional mode. Shift mode gives the same latencies, since the gates
-are open in both. Latencies are late arrivals from the clk_samp pin, the
-port driver counted.
+The figures below are from the routed database of commit ``986d5e7``
+(run ``full_986d5e7``), read by ``make clock_report`` with the parasitics
+that ``flow/extract.tcl`` extracted from the routed wires, in the functional
+mode. Shift mode gives the same latencies, since the gates are open in both.
+Latencies are late arrivals from the clk_samp pin, the port driver counted.
+The figures of earlier runs (``full_41a01f9`` and before) were read without
+wire parasitics, since the report did not read its extraction back, and are
+superseded.
 
 .. list-table:: Trunk, clk_samp pin to each gate's clock input
    :header-rows: 1
@@ -102,17 +106,17 @@ port driver counted.
      - TT (ps)
      - FF (ps)
    * - ``u_gate_lanes``
-     - 51.0
-     - 38.2
-     - 31.4
+     - 77.3
+     - 61.1
+     - 52.4
    * - ``u_gate_search``
-     - 51.0
-     - 38.2
-     - 31.4
+     - 77.3
+     - 61.1
+     - 52.4
    * - ``u_gate_loop``
-     - 51.0
-     - 38.2
-     - 31.4
+     - 77.4
+     - 61.1
+     - 52.5
 
 .. list-table:: Latency by region at SS (FF in brackets), in ps
    :header-rows: 1
@@ -124,24 +128,26 @@ port driver counted.
      - Maximum
    * - lanes
      - 1,799
-     - 142.4 (85.2)
-     - 176.4 (104.7)
-     - 193.0 (113.9)
+     - 225.6 (140.9)
+     - 253.1 (167.0)
+     - 278.8 (193.6)
    * - search
      - 2,214
-     - 185.7 (110.5)
-     - 194.5 (117.7)
-     - 213.5 (126.7)
+     - 229.6 (145.2)
+     - 259.0 (165.0)
+     - 282.0 (185.5)
    * - loop
      - 565
-     - 187.6 (112.7)
-     - 188.3 (113.1)
-     - 189.1 (113.5)
+     - 251.4 (158.5)
+     - 254.8 (162.1)
+     - 258.2 (165.4)
    * - ungated
      - 49
-     - 181.6 (107.6)
-     - 196.5 (117.5)
-     - 200.9 (120.3)
+     - 233.2 (147.8)
+     - 256.6 (168.6)
+     - 263.5 (174.0)
+
+The SRAM clock pins arrive at 261.6 to 273.0 ps at SS.
 
 .. list-table:: Against the limits
    :header-rows: 1
@@ -151,24 +157,29 @@ port driver counted.
      - Measured
    * - trunk, pin to gate, SS
      - 100 ps
-     - 51.0 ps
-   * - insertion delay, SS (at the capture SRAM's ``wclk``)
+     - 77.4 ps
+   * - insertion delay, SS (at ``u_search/u_control/select_x_bank[1]``)
      - 350 ps
-     - 213.5 ps
+     - 282.0 ps
    * - skew across the regions and the ungated leaf, SS
      - 80 ps
-     - 71.1 ps (52.4 ps at TT, 41.4 ps at FF)
+     - 56.3 ps (52.0 ps at TT, 52.7 ps at FF)
    * - clock-pin slew, TT
      - 60 ps
-     - 43.0 ps at worst over every tree pin by ``make clock_report``
+     - no flop or SRAM clock pin over the limit (the sign-off clocks check
+       passes on the same database)
 
-Extraction puts every latency about 80 ps below the placement estimate,
-which takes the clock wires as M5. The trimming, made on that estimate,
-left the lanes tree's shallow branch (``lane_slice[1]``'s derotator) 34 ps
-early at SS, and that branch sets most of the skew. Note that the sign-off
-clocks check reads 110.7 ps of slew at TT on one ungated pin
-(``u_gate_control/u_sync_rst/stage[2]``), where this report reads 10 ps. The
-difference is open.
+The worst slew on any pin of the trees is 146.7 ps at TT (153.2 ps at
+FF), at the input of one leaf buffer of the lanes tree
+(``clkbuf_leaf_110_clk_lanes/A``). No limit binds a buffer input there
+(the Liberty limit is 320 ps), but a slew that size on a clock net is a
+weakness that the tree step does not yet repair.
+
+The ungated leaf's clock pins are split into slew-buffer groups by location
+(within 20 um of each other) since commit ``04c20d2``: in the first full
+run the reset synchronizer's last stage hung 110 um from the buffer that
+served nine pins at the other side of the block, and read 110.7 ps of slew
+at TT.
 
 Measuring
 ---------

@@ -35,9 +35,18 @@ database. That change has not been routed or signed off yet.
 
 The clocks check reads 110.7 ps of slew at TT on one ungated clock pin,
 the reset synchronizer's last stage, which hangs on a slew buffer. The
-flow's own clock report on the same routed database, with extracted
-parasitics, reads 10 ps on that pin and 43 ps at worst over every tree pin.
-The difference was not explained in this session.
+flow's own clock report on the same routed database read 10 ps on that pin
+and 43 ps at worst over every tree pin.
+
+Correction, found after this run: the flow's own clock and timing reports
+ran ``extract_parasitics`` but never read the result back as a SPEF, so
+OpenSTA timed them without wires. The clock report's figures below (trunk,
+insertion, skew) and the per-gate latencies that the trunk plan took from
+it are therefore low and are superseded by later runs. Read with sign-off's
+SPEF, the same report gives 110.7 ps on the synchronizer pin, as sign-off
+does. The pin hung 110 um from its slew buffer, which stood at the centre
+of ten slow pins, nine of them at the far side of the block. Commit
+``04c20d2`` reads the SPEF back and groups slow pins by location.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -84,8 +93,8 @@ The layout holds 66,254 placed cells, 8,844.8 um2 of standard cells and
 331,015 um of signal wire. Power on the sustained workload is 52.8 mW, of
 which 34.4 mW is the SRAMs' stated power (an estimate, as their views are
 typical only). ``make clock_report`` passed in every mode and corner:
-trunk 51.0 ps, insertion 213.5 ps and skew 71.1 ps at SS (the trunk plan
-has the table). ``make views`` wrote the GDS, LEF, SS and FF Liberty,
+trunk 51.0 ps, insertion 213.5 ps and skew 71.1 ps at SS, read without
+wire parasitics (see the correction above). ``make views`` wrote the GDS, LEF, SS and FF Liberty,
 netlist, SPEF and both modes' SDC.
 
 Not run in this session: ``make signoff`` from a clean clone, which takes
