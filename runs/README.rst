@@ -4,7 +4,8 @@ Runs
 Each run of the flow that decided something has a record beside this file.
 Slack is the worst over SS and FF from the flow's own timing of that stage
 (placement or global-route estimates before detailed route, extracted
-parasitics after it), in the functional mode unless the record says
+parasitics after it; before commit ``04c20d2`` the flow's own reports after
+detailed route were read without wires, see ``full_41a01f9``), in the functional mode unless the record says
 otherwise. The last run's figures are sign-off's, with TNS over the failing endpoints. Area is standard-cell area without taps, fill or SRAMs.
 
 .. list-table::
@@ -55,3 +56,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,844.8
+   * - `full_986d5e7 <full_986d5e7.rst>`_
+     - ``986d5e7``
+     - GDS and full sign-off (FAIL only on a stale pending row, removed in ``6518255``)
+     - +19.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,912.1

@@ -14,39 +14,43 @@ two modes (functional and scan shift).
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The figures below come from the runs named
-in each row; the table of runs and their records are in `runs/`.
+The design is **not yet signed off**: the last full sign-off run
+(`full_986d5e7`) failed only on a pending row that its own layout had made
+stale, and the row is gone since `6518255`; `make signoff` on a clean
+checkout of that commit has not yet finished. The figures below come from
+the runs named in each row; the table of runs and their records are in
+`runs/`.
 
 ## Targets and results
 
-Sign-off run `full_41a01f9` is `signoff run signoff/doppler_tracker.toml` on
-the routed database built from commit `41a01f9` (its RTL is that of `3cc69bc`,
-the RTL freeze); the flow scripts are those of `aaad981`. The bench figures
-come from the same run. Placement and clock figures are at SS.
+Sign-off run `full_986d5e7` is `signoff run signoff/doppler_tracker.toml
+--record` on the routed database built by the flow of commit `986d5e7` (RTL
+of `3cc69bc`, the RTL freeze). The bench figures come from the same run.
+Placement and clock figures are at SS unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | ≥ 0 | **-3.1 ps** (2 of 11,315 endpoints) / +250 ps / +388 ps | full_41a01f9 |
-| Setup slack, shift, SS | ≥ 0 | +5,339 ps | full_41a01f9 |
-| Hold slack, worst of both modes and corners | ≥ 0 | +8.0 ps (FF) | full_41a01f9 |
-| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in the SDC; `sdc` check passes | full_41a01f9 |
-| Port budgets (samples 400/450 ps, laser 4.4 ns, register port 2.0 ns) | as given | in the SDC from the mean clock arrival; port skew 24.8 ps | full_41a01f9 |
-| clk_samp insertion delay | ≤ 350 ps | 232 ps (mean latency) | full_41a01f9 |
-| Clock skew across regions and ungated leaf | ≤ 80 ps | 52.5 ps in sign-off; 71.1 ps at SS by `make clock_report` | full_41a01f9 |
-| Trunk, pin to root gate | ≤ 100 ps | 51.0 ps, each gate (`doc/trunk_plan.rst`) | full_41a01f9 |
-| Clock-pin slew at TT | ≤ 60 ps | **110.7 ps** at one pin (reset synchronizer) | full_41a01f9 |
-| Data slew, Liberty limit | ≤ 320 ps | **827 ps**, 249 pins in the lane phase sum | full_41a01f9 |
-| Loop delay | ≤ 10 cycles | 9 | full_41a01f9 (bench) |
-| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | full_41a01f9 (bench) |
-| Throughput | one word a cycle | 1.000 word per cycle | full_41a01f9 (bench) |
-| SLVT share | ≤ 28% of cells | 0.63% (placement) | place_aaf3f75 |
-| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,561 of 4,610) | `scripts/power_ratio.sh`, placed database |
-| Link-down standard-cell power | ≤ 15% of full load | 2.1% (0.407 of 19.772 mW, placed, no parasitics) | `scripts/power_ratio.sh`, placed database |
-| Static IR drop | ≤ 3% per rail | 0.80% (5.6 mV) | full_41a01f9 |
+| Setup slack, func, SS / TT / FF | ≥ 0 | +19.5 ps / +274.5 ps / +403.7 ps | full_986d5e7 |
+| Setup slack, shift, SS | ≥ 0 | +5,350 ps | full_986d5e7 |
+| Hold slack, worst of both modes and corners | ≥ 0 | +8.8 ps (FF) | full_986d5e7 |
+| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in the SDC; `sdc` check passes | full_986d5e7 |
+| Port budgets (samples 400/450 ps, laser 4.4 ns, register port 2.0 ns) | as given | in the SDC from the mean clock arrival; port skew 24.8 ps | full_986d5e7 |
+| clk_samp insertion delay | ≤ 350 ps | 282.0 ps at the latest flop by `make clock_report`; mean 234.7 ps in sign-off | full_986d5e7 |
+| Clock skew across regions and ungated leaf | ≤ 80 ps | 56.3 ps by `make clock_report`; 52.9 ps in sign-off | full_986d5e7 |
+| Trunk, pin to root gate | ≤ 100 ps | 77.4 ps, each gate (`doc/trunk_plan.rst`) | full_986d5e7 |
+| Clock-pin slew at TT | ≤ 60 ps | 34.2 ps (sign-off) | full_986d5e7 |
+| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | full_986d5e7 |
+| Loop delay | ≤ 10 cycles | 9 | full_986d5e7 (bench) |
+| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | full_986d5e7 (bench) |
+| Throughput | one word a cycle | 1.000 word per cycle | full_986d5e7 (bench) |
+| SLVT share | ≤ 28% of cells | 0.79% (522 of 66,066, final layout) | full_986d5e7 (`make final_shares`) |
+| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,561 of 4,610, final layout) | full_986d5e7 (`make final_shares`) |
+| Link-down standard-cell power | ≤ 15% of full load | 3.8% (1.005 of 26.283 mW, final layout with its SPEF) | full_986d5e7 (`scripts/power_ratio.sh`) |
+| Static IR drop | ≤ 3% per rail | 0.80% (5.6 mV) | full_986d5e7 |
 | Utilization at floorplan, aspect | 53%, 1.4:1 | 53.04%, 1.400:1 (core 169.3 x 121.0 um) | place_aaf3f75 |
-| Synthesized cells | ≤ 1.5 x 104,000 | 63,406 (58,318 logic) | full_41a01f9 |
-| Power on the workload | | 52.8 mW (34.4 mW in the SRAMs) | full_41a01f9 |
-| DRC, LVS, router violations | none | 0, clean, 0 | full_41a01f9 |
+| Synthesized cells | ≤ 1.5 x 104,000 | 63,406 (58,318 logic) | full_986d5e7 |
+| Power on the workload | | 52.8 mW (34.4 mW in the SRAMs, 1.2 mW leakage) | full_986d5e7 |
+| DRC, LVS, router violations | none | 0, clean, 0 | full_986d5e7 |
 
 
 ## Documents
@@ -87,7 +91,9 @@ with NumPy for the reference model.
 |---|---|
 | `scripts/ci.sh` | the test command: RTL sign-off checks (lock, design, bench, mutants, coverage), the flow through global placement and scan stitch, the placement gate in both modes, early sign-off, and the floorplan check with its bad input |
 | `make all` | synthesis to detailed placement, timing at SS in both modes, floorplan, gated-share and SLVT checks |
-| `make signoff` | rebuilds every result from a clean checkout to GDS and runs `signoff` and the project's own scripts |
+| `make final` | every stage to the routed, filled database and its GDS, with the timing ECO stage (`make eco`) between detailed route and fill |
+| `make clock_report timing final_shares` | the clock tree report, timing, and the gated and SLVT shares of the final layout, with parasitics extracted once by `flow/extract.tcl` |
+| `make signoff` | rebuilds every result from a clean checkout to GDS and views, runs `signoff`, the clock report, the share checks, the scan shift and the power ratio on the final layout, and fails where any of them fails |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 | `tb/run_xcheck.sh` | four-state simulation (Icarus): no control output unknown after each reset |
 | `scripts/scan_shift.sh` | shifts a pattern through all 18 chains of the placed or final netlist |
@@ -99,36 +105,39 @@ What is closed:
 - Specification, interface and design review (`doc/`), reference model and
   generated cases, full RTL with `BUTTERFLIES` = 1 (the size nearest 52,000
   cells; two butterflies would add about 13,000 cells).
-- The bench (twelve runs, about 23 s together), coverage (90% of lines and
-  branches) and mutants (30 of 30 over all modules, 18 of 20 in control
-  logic) pass in sign-off, and the bench passes on both netlists from random
-  starts (`gatesim`).
+- The bench (twelve runs, about 23 s together), coverage (98.9% of lines,
+  98.4% of branches) and mutants (30 of 30 over all modules, 19 of 20 in
+  control logic) pass in sign-off, and the bench passes on both netlists
+  from random starts (`gatesim`).
 - Synthesis, floorplan, power grid, scan swap and 18 stitched chains, trunk
-  and root gates, clock trees with balancing and SRAM clock buffers, repair,
-  routing, fill and GDS. Of the sign-off checks 25 pass, among them
-  equivalence, crossings, DRC, LVS, routing, IR drop, power and the hold
-  checks of both modes at every corner.
-- CI (`scripts/ci.sh`) passes in about 20 minutes; its first run is recorded in
-  `runs/ci_12ba491.rst`.
+  and root gates, clock trees with balancing, SRAM and slew buffers, repair,
+  routing, the timing ECO stage, fill and GDS. In run `full_986d5e7` every
+  sign-off check passes (slack, electrical, clocks, DRC, LVS, routing, IR
+  drop, power, equivalence, crossings, gatesim among them) except the
+  stale pending row, since removed.
+- The project's scripts on the final layout: `make clock_report` passes in
+  both modes at SS, TT and FF, `scripts/scan_shift.sh` passes through all
+  18 chains of the final netlist, gated share and SLVT share pass, and
+  `scripts/power_ratio.sh` reads a link-down ratio of 3.8% with the final
+  layout's parasitics.
+- CI (`scripts/ci.sh`) passed in a fresh clone on `45f47a7` (782 s); its
+  first run is recorded in `runs/ci_12ba491.rst`.
 
-What is open, each listed in `signoff/pending`:
-- Setup at SS misses by 3.1 ps on two butterfly endpoints after extraction.
-- 249 to 279 pins exceed the Liberty slew limit: one constant-0 tie cell
-  drives 266 inputs in the lane phase sum and a constant-1 tie cell 256 in
-  the capture buffer, and repair leaves constant nets alone. Global placement
-  now runs `repair_tie_fanout` (commit `880f571`, 1,784 tie cells on the
-  placed design); that change has not yet been routed or signed off.
-- One clock pin (the clk_samp reset synchronizer) has 110.7 ps of slew at TT;
-  the flow's own clock report reads 43 ps at worst on the same database, and
-  the difference is not yet explained.
-- The link-down ratio and the gated share were measured on the placed
-  database without parasitics; a run on the routed database with its SPEF
-  was started and is not recorded here.
-- Two control mutants survive (the search window's load strobe and a
-  ready term of the status acknowledge); both change no behaviour that the
-  specification allows the bench to tell apart, as `runs/` and the bench's
-  comments explain.
+What is open:
+- `make signoff` from a clean checkout (commit `6518255`) was started and
+  had not finished when these figures were written, so no run from
+  `make signoff` is recorded yet.
+- `signoff/pending` is empty.
+- One leaf buffer input of the lanes tree has 146.7 ps of slew at TT; no
+  limit binds it, and the tree step does not yet repair it.
+- The flow's own clock and timing figures before commit `04c20d2` (run
+  `full_41a01f9` and the trunk plan of that time) were read without wire
+  parasitics; they are superseded.
+- One control mutant survives in this run (19 of 20 caught): the search
+  window's load strobe held at 1 (`peak_picker.v`, line 30), which the
+  first full run also left; it was argued there to change no behaviour
+  that the specification allows the bench to tell apart (see `runs/` and
+  the bench's comments), and no better test was written for it.
 
 RTL freeze: the RTL is frozen at commit `3cc69bc`. A later RTL change needs a
-reason from a report, a review or a failing test.
-
+reason from a report, a review or a failing test. None was made after it.
