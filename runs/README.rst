@@ -65,3 +65,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,912.1
+   * - `signoff_4ce847b <signoff_4ce847b.rst>`_
+     - ``4ce847b``
+     - ``make signoff`` from a clean checkout: GDS, views, full sign-off PASS, own scripts PASS
+     - +19.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,912.1

@@ -14,43 +14,45 @@ two modes (functional and scan shift).
 
 ![routed layout](runs/layout.png)
 
-The design is **not yet signed off**: the last full sign-off run
-(`full_986d5e7`) failed only on a pending row that its own layout had made
-stale, and the row is gone since `6518255`; `make signoff` on a clean
-checkout of that commit has not yet finished. The figures below come from
-the runs named in each row; the table of runs and their records are in
+The design is **signed off**: `make signoff` on a clean checkout of commit
+`4ce847b` built it from synthesis to GDS, and `signoff` gave SIGNOFF PASS in
+both modes at SS, TT and FF (run `signoff_4ce847b`). The project's own
+scripts on the same layout passed as well. The figures below come from the
+runs named in each row, and the table of runs and their records are in
 `runs/`.
 
 ## Targets and results
 
-Sign-off run `full_986d5e7` is `signoff run signoff/doppler_tracker.toml
---record` on the routed database built by the flow of commit `986d5e7` (RTL
-of `3cc69bc`, the RTL freeze). The bench figures come from the same run.
+Run `signoff_4ce847b` is `make signoff` on a clean checkout of commit
+`4ce847b` (flow of `986d5e7`, RTL of `3cc69bc`, the RTL freeze). Its final DEF
+is byte-identical to that of the working run `full_986d5e7`, and every
+sign-off figure below is the same in both runs. The bench figures come from
+the same runs.
 Placement and clock figures are at SS unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | ≥ 0 | +19.5 ps / +274.5 ps / +403.7 ps | full_986d5e7 |
-| Setup slack, shift, SS | ≥ 0 | +5,350 ps | full_986d5e7 |
-| Hold slack, worst of both modes and corners | ≥ 0 | +8.8 ps (FF) | full_986d5e7 |
-| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in the SDC; `sdc` check passes | full_986d5e7 |
-| Port budgets (samples 400/450 ps, laser 4.4 ns, register port 2.0 ns) | as given | in the SDC from the mean clock arrival; port skew 24.8 ps | full_986d5e7 |
-| clk_samp insertion delay | ≤ 350 ps | 282.0 ps at the latest flop by `make clock_report`; mean 234.7 ps in sign-off | full_986d5e7 |
-| Clock skew across regions and ungated leaf | ≤ 80 ps | 56.3 ps by `make clock_report`; 52.9 ps in sign-off | full_986d5e7 |
-| Trunk, pin to root gate | ≤ 100 ps | 77.4 ps, each gate (`doc/trunk_plan.rst`) | full_986d5e7 |
-| Clock-pin slew at TT | ≤ 60 ps | 34.2 ps (sign-off) | full_986d5e7 |
-| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | full_986d5e7 |
-| Loop delay | ≤ 10 cycles | 9 | full_986d5e7 (bench) |
-| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | full_986d5e7 (bench) |
-| Throughput | one word a cycle | 1.000 word per cycle | full_986d5e7 (bench) |
-| SLVT share | ≤ 28% of cells | 0.79% (522 of 66,066, final layout) | full_986d5e7 (`make final_shares`) |
-| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,561 of 4,610, final layout) | full_986d5e7 (`make final_shares`) |
-| Link-down standard-cell power | ≤ 15% of full load | 3.8% (1.005 of 26.283 mW, final layout with its SPEF) | full_986d5e7 (`scripts/power_ratio.sh`) |
-| Static IR drop | ≤ 3% per rail | 0.80% (5.6 mV) | full_986d5e7 |
+| Setup slack, func, SS / TT / FF | ≥ 0 | +19.5 ps / +274.5 ps / +403.7 ps | signoff_4ce847b |
+| Setup slack, shift, SS | ≥ 0 | +5,350 ps | signoff_4ce847b |
+| Hold slack, worst of both modes and corners | ≥ 0 | +8.8 ps (FF) | signoff_4ce847b |
+| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in the SDC; `sdc` check passes | signoff_4ce847b |
+| Port budgets (samples 400/450 ps, laser 4.4 ns, register port 2.0 ns) | as given | in the SDC from the mean clock arrival; port skew 24.8 ps | signoff_4ce847b |
+| clk_samp insertion delay | ≤ 350 ps | 282.0 ps at the latest flop by `make clock_report`; mean 234.7 ps in sign-off | signoff_4ce847b |
+| Clock skew across regions and ungated leaf | ≤ 80 ps | 56.3 ps by `make clock_report`; 52.9 ps in sign-off | signoff_4ce847b |
+| Trunk, pin to root gate | ≤ 100 ps | 77.4 ps, each gate (`doc/trunk_plan.rst`) | signoff_4ce847b |
+| Clock-pin slew at TT | ≤ 60 ps | 34.2 ps (sign-off) | signoff_4ce847b |
+| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | signoff_4ce847b |
+| Loop delay | ≤ 10 cycles | 9 | signoff_4ce847b (bench) |
+| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | signoff_4ce847b (bench) |
+| Throughput | one word a cycle | 1.000 word per cycle | signoff_4ce847b (bench) |
+| SLVT share | ≤ 28% of cells | 0.79% (522 of 66,066, final layout) | signoff_4ce847b (`make final_shares`) |
+| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,561 of 4,610, final layout) | signoff_4ce847b (`make final_shares`) |
+| Link-down standard-cell power | ≤ 15% of full load | 3.8% (1.005 of 26.283 mW, final layout with its SPEF) | signoff_4ce847b (`scripts/power_ratio.sh`) |
+| Static IR drop | ≤ 3% per rail | 0.80% (5.6 mV) | signoff_4ce847b |
 | Utilization at floorplan, aspect | 53%, 1.4:1 | 53.04%, 1.400:1 (core 169.3 x 121.0 um) | place_aaf3f75 |
-| Synthesized cells | ≤ 1.5 x 104,000 | 63,406 (58,318 logic) | full_986d5e7 |
-| Power on the workload | | 52.8 mW (34.4 mW in the SRAMs, 1.2 mW leakage) | full_986d5e7 |
-| DRC, LVS, router violations | none | 0, clean, 0 | full_986d5e7 |
+| Synthesized cells | ≤ 1.5 x 104,000 | 63,406 (58,318 logic) | signoff_4ce847b |
+| Power on the workload | | 52.8 mW (34.4 mW in the SRAMs, 1.2 mW leakage) | signoff_4ce847b |
+| DRC, LVS, router violations | none | 0, clean, 0 | signoff_4ce847b |
 
 
 ## Documents
@@ -111,10 +113,12 @@ What is closed:
   from random starts (`gatesim`).
 - Synthesis, floorplan, power grid, scan swap and 18 stitched chains, trunk
   and root gates, clock trees with balancing, SRAM and slew buffers, repair,
-  routing, the timing ECO stage, fill and GDS. In run `full_986d5e7` every
-  sign-off check passes (slack, electrical, clocks, DRC, LVS, routing, IR
-  drop, power, equivalence, crossings, gatesim among them) except the
-  stale pending row, since removed.
+  routing, the timing ECO stage, fill and GDS.
+- `make signoff` from a clean checkout of `4ce847b` (run `signoff_4ce847b`):
+  SIGNOFF PASS, every applicable check passing (slack, electrical, clocks, DRC, LVS,
+  routing, IR drop, power, equivalence, crossings, gatesim, bench, coverage,
+  mutants, record among them). `lock` could not compare in the clone, which
+  has no lock folder beside it, and passed in the working checkout.
 - The project's scripts on the final layout: `make clock_report` passes in
   both modes at SS, TT and FF, `scripts/scan_shift.sh` passes through all
   18 chains of the final netlist, gated share and SLVT share pass, and
@@ -124,20 +128,23 @@ What is closed:
   first run is recorded in `runs/ci_12ba491.rst`.
 
 What is open:
-- `make signoff` from a clean checkout (commit `6518255`) was started and
-  had not finished when these figures were written, so no run from
-  `make signoff` is recorded yet.
-- `signoff/pending` is empty.
-- One leaf buffer input of the lanes tree has 146.7 ps of slew at TT; no
-  limit binds it, and the tree step does not yet repair it.
+- `signoff/pending` is empty. No locked limit was found to misstate the
+  requirements.
+- The worst clock-tree pin slew is 146.7 ps at TT (147.2 ps at SS), at the
+  input of a lanes leaf buffer that the trim step moved up a level. No
+  limit binds it. Two tree-stage changes were tried and not kept (see
+  `runs/signoff_4ce847b.rst`); a deeper lanes tree would be needed.
+- Equivalence passes, but 1 of its 17,214 compare points
+  (`u_reg_port.cfg_addr[5]`) rests on 20,000 random cycles, not a proof.
+- One control mutant survives (19 of 20 caught): the search window's load
+  strobe held at 1 (`peak_picker.v`, line 30). It changes only when a
+  `SEARCH_WINDOW` write takes effect during a search, which the interface
+  leaves free. An internal assertion cannot be compiled against the
+  flattened mutant netlist. The argument is in `runs/signoff_4ce847b.rst`,
+  and no better test was written.
 - The flow's own clock and timing figures before commit `04c20d2` (run
   `full_41a01f9` and the trunk plan of that time) were read without wire
   parasitics; they are superseded.
-- One control mutant survives in this run (19 of 20 caught): the search
-  window's load strobe held at 1 (`peak_picker.v`, line 30), which the
-  first full run also left; it was argued there to change no behaviour
-  that the specification allows the bench to tell apart (see `runs/` and
-  the bench's comments), and no better test was written for it.
 
 RTL freeze: the RTL is frozen at commit `3cc69bc`. A later RTL change needs a
 reason from a report, a review or a failing test. None was made after it.
