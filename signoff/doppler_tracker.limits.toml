@@ -86,3 +86,8 @@ max = 6000
 [[goal]]
 figure = "bench_loop_delay_cycles"
 max = 10
+
+# outline at 53% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 21480
