@@ -25,8 +25,8 @@ ORFS := $(MAKE) -C $(ORFS_FLOW) \
 OPENROAD := /usr/bin/time -f "elapsed %e s, peak memory %M KB" openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 FLOW_TCL := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn scan place stitch trunk detail_place clock_tree repair global_route \
-	detail_route eco final picture timing check final_shares clock_report views signoff feed_points validate early \
+.PHONY: all synth floorplan pdn scan place stitch trunk detail_place clock_tree scan_order repair global_route \
+	detail_route eco final picture timing check check_chain_order_bad hold_buffers final_shares clock_report views signoff feed_points validate early \
 	check_floorplan check_floorplan_bad ci clean FORCE
 
 all: final timing check clock_report
@@ -68,19 +68,22 @@ $(STAMPS)/8_detail_place.hash: $(STAMPS)/7_trunk.hash FORCE
 $(STAMPS)/9_clock_tree.hash: $(STAMPS)/8_detail_place.hash FORCE
 	$(call stamp,cat $< flow/clock_tree.tcl flow/clock_regions.tcl $(FLOW_TCL))
 
-$(STAMPS)/10_repair.hash: $(STAMPS)/9_clock_tree.hash FORCE
+$(STAMPS)/10_scan_order.hash: $(STAMPS)/9_clock_tree.hash FORCE
+	$(call stamp,cat $< flow/scan_order.tcl flow/clock_regions.tcl $(FLOW_TCL))
+
+$(STAMPS)/11_repair.hash: $(STAMPS)/10_scan_order.hash FORCE
 	$(call stamp,cat $< flow/repair_timing.tcl $(FLOW_TCL))
 
-$(STAMPS)/11_global_route.hash: $(STAMPS)/10_repair.hash FORCE
+$(STAMPS)/12_global_route.hash: $(STAMPS)/11_repair.hash FORCE
 	$(call stamp,cat $< flow/global_route.tcl $(FLOW_TCL))
 
-$(STAMPS)/12_detail_route.hash: $(STAMPS)/11_global_route.hash FORCE
+$(STAMPS)/13_detail_route.hash: $(STAMPS)/12_global_route.hash FORCE
 	$(call stamp,cat $< flow/detail_route.tcl $(FLOW_TCL))
 
-$(STAMPS)/13_eco.hash: $(STAMPS)/12_detail_route.hash FORCE
+$(STAMPS)/14_eco.hash: $(STAMPS)/13_detail_route.hash FORCE
 	$(call stamp,cat $< flow/eco.tcl flow/extract.tcl $(FLOW_TCL))
 
-$(STAMPS)/final.hash: $(STAMPS)/13_eco.hash FORCE
+$(STAMPS)/final.hash: $(STAMPS)/14_eco.hash FORCE
 	$(call stamp,cat $< flow/final.tcl $(FLOW_TCL))
 
 # Synthesis, from a snapshot of the committed RTL
@@ -103,10 +106,11 @@ stitch: $(DB)/6_scan_stitch.odb
 trunk: $(DB)/7_trunk.odb
 detail_place: $(DB)/8_detail_place.odb
 clock_tree: $(DB)/9_clock_tree.odb
-repair: $(DB)/10_repair.odb
-global_route: $(DB)/11_global_route.odb
-detail_route: $(DB)/12_detail_route.odb
-eco: $(DB)/13_eco.odb
+scan_order: $(DB)/10_scan_order.odb
+repair: $(DB)/11_repair.odb
+global_route: $(DB)/12_global_route.odb
+detail_route: $(DB)/13_detail_route.odb
+eco: $(DB)/14_eco.odb
 final: $(DB)/final.gds
 
 # Run one stage script: its input database, then the stage's own log
@@ -139,14 +143,17 @@ $(DB)/8_detail_place.odb: $(STAMPS)/8_detail_place.hash $(DB)/7_trunk.odb
 $(DB)/9_clock_tree.odb: $(STAMPS)/9_clock_tree.hash $(DB)/8_detail_place.odb
 	$(call stage,$(DB)/8_detail_place.odb,flow/clock_tree.tcl)
 
-$(DB)/10_repair.odb: $(STAMPS)/10_repair.hash $(DB)/9_clock_tree.odb
-	$(call stage,$(DB)/9_clock_tree.odb,flow/repair_timing.tcl)
+$(DB)/10_scan_order.odb: $(STAMPS)/10_scan_order.hash $(DB)/9_clock_tree.odb
+	$(call stage,$(DB)/9_clock_tree.odb,flow/scan_order.tcl)
 
-$(DB)/11_global_route.odb: $(STAMPS)/11_global_route.hash $(DB)/10_repair.odb
-	$(call stage,$(DB)/10_repair.odb,flow/global_route.tcl)
+$(DB)/11_repair.odb: $(STAMPS)/11_repair.hash $(DB)/10_scan_order.odb
+	$(call stage,$(DB)/10_scan_order.odb,flow/repair_timing.tcl)
 
-$(DB)/12_detail_route.odb: $(STAMPS)/12_detail_route.hash $(DB)/11_global_route.odb
-	$(call stage,$(DB)/11_global_route.odb,flow/detail_route.tcl)
+$(DB)/12_global_route.odb: $(STAMPS)/12_global_route.hash $(DB)/11_repair.odb
+	$(call stage,$(DB)/11_repair.odb,flow/global_route.tcl)
+
+$(DB)/13_detail_route.odb: $(STAMPS)/13_detail_route.hash $(DB)/12_global_route.odb
+	$(call stage,$(DB)/12_global_route.odb,flow/detail_route.tcl)
 
 # Fill, the final database and its GDS
 # The SRAMs have no layout, so their cells stay empty in the GDS.
@@ -156,13 +163,13 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(DB)/13_eco.odb: $(STAMPS)/13_eco.hash $(DB)/12_detail_route.odb
-	STAGE_IN=$(DB)/12_detail_route.odb SPEF_OUT=$(DB)/12_detail_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/13_extract.log; exit $${PIPESTATUS[0]}
-	STAGE_IN=$(DB)/12_detail_route.odb STAGE_OUT=$@ SPEF=$(DB)/12_detail_route.spef REPORTS=$(REPORTS) \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/13_eco.log; exit $${PIPESTATUS[0]}
+$(DB)/14_eco.odb: $(STAMPS)/14_eco.hash $(DB)/13_detail_route.odb
+	STAGE_IN=$(DB)/13_detail_route.odb SPEF_OUT=$(DB)/13_detail_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/14_extract.log; exit $${PIPESTATUS[0]}
+	STAGE_IN=$(DB)/13_detail_route.odb STAGE_OUT=$@ SPEF=$(DB)/13_detail_route.spef REPORTS=$(REPORTS) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/14_eco.log; exit $${PIPESTATUS[0]}
 
-$(DB)/final.gds: $(STAMPS)/final.hash $(DB)/13_eco.odb
-	$(call stage,$(DB)/13_eco.odb,flow/final.tcl)
+$(DB)/final.gds: $(STAMPS)/final.hash $(DB)/14_eco.odb
+	$(call stage,$(DB)/14_eco.odb,flow/final.tcl)
 	@mkdir -p $(BUILD)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/objects/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(DB)
@@ -198,11 +205,22 @@ clock_report: $(DB)/final.spef
 	  tail -n 1 $(REPORTS)/clock_$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no report"; status=1; }; \
 	done; exit $$status
 
-# Floorplan, gating and Vt checks on the placed database
-check: $(DB)/8_detail_place.odb
-	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$< $(OPENROAD) scripts/check_floorplan.tcl
-	STAGE_IN=$< $(OPENROAD) scripts/gated_share.tcl
-	STAGE_IN=$< $(OPENROAD) scripts/slvt_share.tcl
+# Floorplan and chain order once the chains follow the clock leaves, gating and Vt on the placed database
+check: $(DB)/8_detail_place.odb $(DB)/10_scan_order.odb
+	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$(DB)/10_scan_order.odb $(OPENROAD) scripts/check_floorplan.tcl
+	STAGE_IN=$(DB)/8_detail_place.odb $(OPENROAD) scripts/gated_share.tcl
+	STAGE_IN=$(DB)/8_detail_place.odb $(OPENROAD) scripts/slvt_share.tcl
+
+# The chains as stitched by stripes, before the clock tree, must fail the chain order items
+check_chain_order_bad: $(DB)/9_clock_tree.odb
+	@if FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$< $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/chain_order_bad.log 2>&1; then \
+	  echo "chain order: the check passed the chains stitched by stripes"; exit 1; fi
+	grep -E "^FAIL chain_" $(LOGS)/chain_order_bad.log
+
+# Hold buffers by class on the final layout, with a bound on those that serve shift paths
+MAX_SHIFT_HOLD_BUFFERS := 100
+hold_buffers: $(DB)/final.gds
+	STAGE_IN=$(DB)/final.odb MAX_SHIFT=$(MAX_SHIFT_HOLD_BUFFERS) $(OPENROAD) scripts/hold_buffers.tcl
 
 # Gated share and SLVT share of the final layout, after every repair
 final_shares: $(DB)/final.gds

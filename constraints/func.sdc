@@ -12,6 +12,9 @@ set_clock_uncertainty -setup 150 [get_clocks clk_reg]
 set_clock_uncertainty -setup 240 [get_clocks clk_tune]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Limit the transition on every clock path to 10% of the clk_samp period
+set_max_transition -clock_path 100 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -14,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Limit the transition on every clock path to 10% of the clk_samp period
+set_max_transition -clock_path 100 [all_clocks]
+
 # Hold the scan enable and the test mode on, so every flop shifts and the root gates stay open.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

@@ -144,6 +144,9 @@ sta::worst_slack_cmd max
 set slow {}
 foreach sink $sinks {
   set pin [get_pins [lindex $sink 1]]
+  if {[regexp {/(r|w)?clk$} [lindex $sink 1]]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $clock_sink_slew_limit} {
     set iterm [[$block findInst [file dirname [lindex $sink 1]]] findITerm [file tail [lindex $sink 1]]]
     dict lappend slow [[$iterm getNet] getName] $iterm
@@ -215,10 +218,113 @@ if {$index} {
   estimate_parasitics -placement
 }
 
-# Move a leaf buffer one level up its tree where its pins are late against the region's flops, and
-# keep the move only where it brings them closer. The tree builder's own leaves move only when far
-# out, on a branch one level deeper than the rest, since each move loads the level above. A leaf as
-# far out early gets a delay buffer ahead of it instead.
+# Split every tree net of a level whose slew at SS is over the tree's own target, once in each region.
+# Each load group of such a net gets a buffer beside it, and every net of that level in the region is
+# split alike, so the region's sinks stay at one depth and the balancing below sees one latency.
+proc tree_levels {root} {
+  set levels [dict create]
+  set current [list $root]
+  set depth 0
+  while {[llength $current]} {
+    set next {}
+    foreach net $current {
+      dict lappend levels $depth $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set current $next
+    incr depth
+  }
+  return $levels
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+proc load_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [load_groups [lrange $sorted $half end] $size]]
+}
+set roots [dict create]
+foreach {region pin} [list lanes u_gate_lanes/u_icg/GCLK search u_gate_search/u_icg/GCLK loop u_gate_loop/u_icg/GCLK \
+    ungated $leaf_tap/Y] {
+  dict set roots $region [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+}
+foreach port {clk_reg clk_tune} {
+  dict set roots $port [[$block findBTerm $port] getNet]
+}
+set split_count 0
+set split_regions {}
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set splits {}
+  dict for {region root} $roots {
+    if {$region in $split_regions} {
+      continue
+    }
+    dict for {depth nets} [tree_levels $root] {
+      set worst 0.0
+      foreach net $nets {
+        set worst [expr {max($worst, [net_slew $net])}]
+      }
+      if {$worst > $tree_slew_target} {
+        lappend splits $region $depth $worst $nets
+        lappend split_regions $region
+        break
+      }
+    }
+  }
+  if {![llength $splits]} {
+    break
+  }
+  foreach {region depth worst nets} $splits {
+    set groups 0
+    foreach net $nets {
+      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      foreach group [load_groups $loads $split_fanout] {
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          set x [expr {$x + double($pin_x) / [llength $group] / $dbu}]
+          set y [expr {$y + double($pin_y) / [llength $group] / $dbu}]
+        }
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets [$net getName]] \
+          -load_pins [get_pins [lmap iterm $group {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
+          -location [list $x $y] -buffer_name clk_split_buffer_$split_count -net_name clk_split_$split_count
+        incr split_count
+        incr groups
+      }
+    }
+    puts [format "clock tree: %s level %d reads %.1f ps over %.0f, %d nets split into %d groups" \
+      $region $depth $worst $tree_slew_target [llength $nets] $groups]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay a leaf whose pins are far early against its region's flops
 proc leaf_offsets {buffers sinks} {
   set arrivals [sink_arrivals $sinks]
   set means [dict create]
@@ -245,7 +351,7 @@ proc leaf_offsets {buffers sinks} {
 }
 set hung {}
 foreach inst [$block getInsts] {
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [regexp {^clk_(sram|slew)_buffer_} [$inst getName]]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
@@ -254,50 +360,19 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$output getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
       lappend hung $inst
       break
     }
   }
 }
-set before [leaf_offsets $hung $sinks]
-set moved {}
 set early_leaves {}
-foreach buffer $hung offsets $before {
-  lassign $offsets offset early
-  set limit [expr {[regexp {^clk_(sram|slew)_buffer_} [$buffer getName]] ? $trim_limit : $branch_trim_limit}]
-  set input [[$buffer findITerm A] getNet]
-  set parent ""
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  set region [clock_region [[$buffer findITerm Y] getNet]]
-  if {$offset > $limit && $parent ne "" && [clock_region $parent] eq $region} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
-    lappend moved [list $buffer $input $offset]
-  } elseif {$early < -$branch_trim_limit && ![regexp {^clk_(sram|slew)_buffer_} [$buffer getName]]} {
+foreach buffer $hung offsets [leaf_offsets $hung $sinks] {
+  set early [lindex $offsets 1]
+  if {$early < -$branch_trim_limit} {
     lappend early_leaves [list $buffer $early]
   }
 }
-if {[llength $moved]} {
-  estimate_parasitics -placement
-  set after [leaf_offsets [lmap entry $moved {lindex $entry 0}] $sinks]
-  foreach entry $moved offsets $after {
-    lassign $entry buffer input old
-    set new [lindex $offsets 0]
-    if {abs($new) < abs($old)} {
-      puts [format "clock tree: %s moved up a level, %.1f ps from its region's mean instead of %.1f" [$buffer getName] $new $old]
-    } else {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $input
-    }
-  }
-  estimate_parasitics -placement
-}
-
 foreach entry $early_leaves {
   lassign $entry buffer early
   set index [lsearch $early_leaves $entry]

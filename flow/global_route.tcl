@@ -23,12 +23,16 @@ puts [format "global route: before repair, setup WNS %.1f ps TNS %.1f ps, hold W
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
 # Hold buffers and legalization took the 6.5 ps left after setup repair in the first full run
-# (run full_41a01f9), so setup is repaired again on the legalized cells.
+# (run full_41a01f9), so setup is repaired again on the legalized cells, and hold once more after it.
 detailed_placement
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose

@@ -11,15 +11,22 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 estimate_parasitics -placement
 
-# Free the scan controls, so that hold is repaired on the shift paths too
+# Free the scan controls, so that setup is repaired on the shift paths too
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Buffer what the tree left over its slew and load limits
 repair_design
 
-# Repair setup at both corners, then hold with a margin for extraction and sign-off's per-corner reading
+# Repair setup at both corners
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Repair hold on the functional paths with a margin for extraction and sign-off's per-corner reading,
+# then on the scan inputs with a margin of their own. The SI checks are timed whatever scan_en holds,
+# so they are left out of the first pass by disabling them.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalize the repairs
 detailed_placement

@@ -39,7 +39,8 @@ set clock_wire_layer M5
 set leaf_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_L}
-set sram_leaf_buffer BUFx12f_ASAP7_75t_L
+# An SRAM clock pin is 25 fF, so one buffer drives an SRAM's pins alone, with no slew buffer behind it
+set sram_leaf_buffer BUFx16f_ASAP7_75t_L
 set sink_slew_buffer BUFx6f_ASAP7_75t_L
 # Clock-pin slew at SS on placement estimates; routed, the first full run read 58.4 ps at TT
 # (limit 60) on a pin that this limit of 55 had passed, so the flow keeps 10 ps in hand
@@ -48,8 +49,10 @@ set slew_group_radius 20.0
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_small_buffer BUFx2_ASAP7_75t_SL
 set balance_tolerance 10.0
-set trim_limit 12.0
 set branch_trim_limit 25.0
+# Slew at SS on placement estimates on every tree net, against 100 ps at every corner once extracted
+set tree_slew_target 80.0
+set split_fanout 4
 
 # Clock-pin slew at the typical corner, for ASAP7
 set typical_clock_slew_limit 60.0
@@ -60,6 +63,10 @@ set setup_margin 5
 # from the global routes in the first full run (run full_41a01f9)
 set route_setup_margin 20
 set hold_margin 15
+# Scan links are a flop's output to its neighbour's SI under one leaf or two adjacent ones. Their hold slack
+# at FF moved from the placement estimate to sign-off by +0.3 ps on average, under -5 ps on 1% of 5,218
+# (run signoff_4ce847b), and the later stages repair the rest on routes and on extracted wires.
+set shift_hold_margin 5
 set hold_buffer_percent 30
 
 # Routing

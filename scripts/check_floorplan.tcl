@@ -224,9 +224,32 @@ proc sinks {net} {
   }
   return $found
 }
+# Follow a clock net up through buffers to its root gate or port
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      return [clock_root [[$inst findITerm A] getNet]]
+    }
+  }
+  return ""
+}
+
 set chains 0
 set bad_ends {}
 set on_chain {}
+set split_leaves {}
+set crossing_chains {}
 set scan_flops 0
 foreach inst [$placed getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -241,6 +264,8 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   set net [$bterm getNet]
   set length 0
   set complete 0
+  set leaves {}
+  set roots {}
   while {$net ne "NULL" && $length <= $scan_flops} {
     set next "NULL"
     foreach pair [sinks $net] {
@@ -255,6 +280,14 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
       if {[string match SDF* [[$inst getMaster] getName]] && [[$sink getMTerm] getName] eq "SI"} {
         set next [[$inst findITerm QN] getNet]
         set last [string map {\\ ""} [$inst getName]]
+        set leaf [[$inst findITerm CLK] getNet]
+        if {[lindex $leaves end] ne $leaf} {
+          lappend leaves $leaf
+          set root [clock_root $leaf]
+          if {[lindex $roots end] ne $root} {
+            lappend roots $root
+          }
+        }
         incr length
         dict set on_chain [$inst getName] 1
       }
@@ -266,7 +299,13 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
   if {$complete && $length > 0} {
     incr chains
-    puts "check: chain $chain holds $length flops"
+    puts "check: chain $chain holds $length flops on [llength [lsort -unique $leaves]] clock leaves under [join $roots {, }]"
+    if {[llength [lsort -unique $leaves]] != [llength $leaves]} {
+      lappend split_leaves $chain
+    }
+    if {[llength $roots] > 2 || [llength [lsort -unique $roots]] != [llength $roots]} {
+      lappend crossing_chains $chain
+    }
     if {[string match {*/stage\[0\]*} $last]} {
       lappend bad_ends $last
     }
@@ -274,6 +313,23 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
 }
 verdict [expr {$chains == $target_chains}] scan_chains "$chains of $target_chains chains stitched from scan_in to scan_out"
 verdict [expr {[llength $bad_ends] == 0}] chain_ends "[llength $bad_ends] chains end on a synchronizer's first stage [lrange $bad_ends 0 2]"
+
+# Judge the chain order only once the clock tree exists, since the chains are reordered by leaf after it
+set tree_built 0
+foreach inst [$placed getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+if {$tree_built} {
+  verdict [expr {[llength $split_leaves] == 0}] chain_leaves \
+    "[llength $split_leaves] chains visit a clock leaf more than once [lrange $split_leaves 0 5]"
+  verdict [expr {[llength $crossing_chains] == 0}] chain_regions \
+    "[llength $crossing_chains] chains cross between clock roots more than once [lrange $crossing_chains 0 5]"
+} else {
+  puts "SKIP chain_leaves, chain_regions: no clock tree in this database, so the chain order is not judged"
+}
 set loose [expr {$scan_flops - [dict size $on_chain]}]
 verdict [expr {$scan_flops > 0 && $loose == 0}] scan_flops "$scan_flops scan flops, $loose on no chain"
 
