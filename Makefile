@@ -26,7 +26,7 @@ OPENROAD := /usr/bin/time -f "elapsed %e s, peak memory %M KB" openroad -no_init
 FLOW_TCL := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan pdn scan place stitch trunk detail_place clock_tree scan_order repair global_route \
-	detail_route eco final picture timing check check_chain_order_bad hold_buffers final_shares clock_report views signoff feed_points validate early \
+	detail_route eco final picture timing check check_chain_order_bad hold_buffers path_reports check_views check_views_bad final_shares clock_report views signoff feed_points validate early \
 	check_floorplan check_floorplan_bad ci clean FORCE
 
 all: final timing check clock_report
@@ -205,6 +205,20 @@ clock_report: $(DB)/final.spef
 	  tail -n 1 $(REPORTS)/clock_$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no report"; status=1; }; \
 	done; exit $$status
 
+# Worst paths at SS and FF, and the root gates' latencies and enable slack in func at every corner
+path_reports: $(DB)/final.spef
+	@status=0; \
+	for run in func:SS func:FF shift:FF; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef MODE=$$mode CORNER=$$corner REPORT=$(REPORTS)/worst_paths_$${mode}_$$corner.txt \
+	    $(OPENROAD) scripts/worst_paths.tcl > $(LOGS)/worst_paths_$${mode}_$$corner.log 2>&1 || { echo "FAIL worst paths $$mode $$corner"; status=1; }; \
+	done; \
+	for corner in SS TT FF; do \
+	  STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef MODE=func CORNER=$$corner REPORT=$(REPORTS)/gates_func_$$corner.txt \
+	    $(OPENROAD) scripts/gate_report.tcl > $(LOGS)/gates_func_$$corner.log 2>&1 || { echo "FAIL gate report $$corner"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "path reports: written under $(REPORTS)"; exit $$status
+
 # Floorplan and chain order once the chains follow the clock leaves, gating and Vt on the placed database
 check: $(DB)/8_detail_place.odb $(DB)/10_scan_order.odb
 	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$(DB)/10_scan_order.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -242,18 +256,33 @@ views: $(DB)/final.spef flow/views.tcl
 	STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef VIEWS=$(VIEWS) CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_SS.log; exit $${PIPESTATUS[0]}
 	STAGE_IN=$(DB)/final.odb SPEF=$(DB)/final.spef VIEWS=$(VIEWS) CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_FF.log; exit $${PIPESTATUS[0]}
 
-# Full sign-off: a clean clone of HEAD built to GDS and views, the sign-off command and the project's own scripts
+# The views as chip integration reads them, and the same check on views broken on purpose
+check_views: $(DB)/final.spef
+	scripts/check_views.sh $(VIEWS) $(DB)/final.odb $(DB)/final.spef
+
+check_views_bad: $(DB)/final.spef
+	@if scripts/check_views.sh --bad $(VIEWS) $(DB)/final.odb $(DB)/final.spef > $(LOGS)/check_views_bad.log 2>&1; then \
+	  echo "views: the check passed the broken views"; exit 1; fi
+	grep -E "^FAIL (pin sides|model FF clocks)" $(LOGS)/check_views_bad.log
+
+# Full sign-off: a clean clone of HEAD built to GDS and views, the sign-off command and the project's own scripts.
+# The lock is compared in this checkout, since the clone has no locked copy beside it.
+# SIGNOFF_FLAGS=--release gives the release bars.
 CLEAN := $(BUILD)/clean
+SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(CLEAN) && git clone -q $(CURDIR) $(CLEAN)
 	$(MAKE) -C $(CLEAN) final views
-	@cd $(CLEAN) && status=0; \
-	signoff run signoff/doppler_tracker.toml --out build/flow/signoff-full || status=1; \
+	@status=0; \
+	signoff run signoff/doppler_tracker.toml --only lock --out $(BUILD)/signoff-lock || status=1; \
+	cd $(CLEAN); \
+	signoff run signoff/doppler_tracker.toml $(SIGNOFF_FLAGS) --out build/flow/signoff-full || status=1; \
 	$(MAKE) clock_report || status=1; \
-	$(MAKE) check final_shares || status=1; \
+	$(MAKE) check check_chain_order_bad final_shares hold_buffers path_reports || status=1; \
 	scripts/scan_shift.sh $(DB)/final.odb || status=1; \
 	scripts/power_ratio.sh $(DB)/final.odb $(DB)/final.spef || status=1; \
+	$(MAKE) check_views check_views_bad || status=1; \
 	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), in $(CLEAN)"; \
 	exit $$status
 

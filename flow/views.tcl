@@ -4,15 +4,16 @@ source flow/settings.tcl
 set lib_corner $::env(CORNER)
 set views $::env(VIEWS)
 
-# Write the functional constraints without the input driver.
-# write_timing_model would count the driving cell into every arc of the model.
+# Write the functional constraints without the input driver and the output load.
+# write_timing_model would count the driving cell into every input arc, and the load on top of each
+# output arc's own load index (clock to output read 12 ps late at SS against the flat block).
 set file [open constraints/func.sdc]
 set text [read $file]
 close $file
 set sdc_file $views/doppler_tracker_model.sdc
 set file [open $sdc_file w]
 foreach line [split $text \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
+  if {![regexp {^(set_driving_cell|set_load)\M} [string trim $line]]} {
     puts $file $line
   }
 }
