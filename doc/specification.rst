@@ -10,8 +10,10 @@ the next block in every cycle. A third-order loop tracks the offset, a
 memory-based FFT finds it at the start of each pass, and offsets that grow
 towards ±1 GHz are handed to the local-oscillator laser in small steps.
 
-The block is the level ``doppler_tracker``, laid out flat in ASAP7 with about
-52,000 standard cells and nine SRAMs. The ports, the register map and the
+The block is the level ``doppler_tracker``, laid out flat in ASAP7 with nine
+SRAMs. With ``BUTTERFLIES`` = 1 it synthesizes to 63,406 standard cells (run
+``signoff_4ce847b``), against a first estimate of about 52,000. Section Sizes
+and margins gives the count by unit. The ports, the register map and the
 order of requests that meet are given in the interface specification
 (*Doppler tracker interface*). This document gives the function, the
 timing, the clocking and the floorplan.
@@ -512,7 +514,7 @@ built under each gate, and a small tree on the ungated leaf, which holds only
 enable register in ``gate_control``, and its test enable is
 ``scan_en | test_mode``.
 
-.. list-table:: Clock budget at SS
+.. list-table:: Clock budget, at SS unless the row says otherwise
    :header-rows: 1
 
    * - Segment
@@ -533,6 +535,12 @@ enable register in ``gate_control``, and its test enable is
    * - skew across the regions and the ungated leaf, SRAM pins included
      - 50 ps
      - 80 ps
+   * - transition at every clock-path pin, SS, TT and FF, both modes
+     - 80 ps at SS, placement estimates
+     - 100 ps
+   * - transition at flop and SRAM clock pins, TT
+     - 45 ps at SS, placement estimates
+     - 60 ps
 
 The ungated leaf is balanced to the regions' latency, so paths between
 ``gate_control`` and the regions see no extra skew. A balancing stage after
@@ -542,6 +550,17 @@ before clock tree synthesis and hung afterwards on leaf buffers of their own
 at the region's latency. The enable register launches at about 320 ps and
 the gate samples at about 110 ps, which leaves the enable about 550 ps of the
 period at SS.
+
+The clock-path transition limit covers every pin of the clock paths (trunk
+buffers, root gates, the ungated tap, tree, SRAM and slew buffers, SRAM and
+flop clock pins) and is 10% of the clk_samp period. A slower edge makes the
+delay of each tree stage depend strongly on its input edge, so supply noise
+and variation turn into skew and jitter, while the 500 ps high and low phases
+stay well clear of it. Both modes' constraints set it with
+``set_max_transition -clock_path``, and the trees are built to the plan
+figure at SS so that extraction keeps them under the limit. The tighter
+limit at the flop and SRAM clock pins is the kit's own, from the ASAP7
+sign-off rules.
 
 Gating and drain
 ----------------
@@ -722,3 +741,72 @@ Sizes and margins
    * - offload rate at 70 MHz/s
      - 70 MHz / 244.1 kHz
      - 287 steps a second
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The first estimate of about 52,000 standard cells was made for the whole
+block and was not split by unit. The table counts the standard-cell
+instances under each top-level instance of the hierarchical synthesized
+netlist of run ``signoff_4ce847b`` (``BUTTERFLIES`` = 1), with the SRAMs
+counted apart. The sum, 63,406, is the synthesized total that run reports
+(synthesis lists 63,415 instances, the nine SRAMs included).
+
+.. list-table:: Synthesized cells, run ``signoff_4ce847b``
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Cells
+     - Flops
+     - Largest parts
+   * - lanes (``u_lanes``)
+     - 29,624
+     - 1,799
+     - eight derotators 16,264, eight sine and cosine tables in logic
+       5,640, eight lane detectors 4,712
+   * - search (``u_search``)
+     - 25,315
+     - 2,197
+     - two fourth-power lanes 10,892 (two Booth multipliers each), butterfly
+       7,352 (three Booth multipliers), store, capture, control and peak
+       picker 7,071
+   * - loop (``u_loop``)
+     - 5,000
+     - 565
+     - NCO 1,764, with 541 of the 565 flops loaded or cleared
+   * - register port (``u_reg_port``)
+     - 2,929
+     - 573
+     - register file and read multiplexer, with 501 of the 573 flops
+       enabled or reset
+   * - laser interface (``u_laser_port``)
+     - 279
+     - 35
+     -
+   * - gate control (``u_gate_control``)
+     - 236
+     - 49
+     -
+   * - root gates (``u_gate_lanes``, ``u_gate_search``, ``u_gate_loop``)
+     - 3
+     -
+     -
+   * - top level
+     - 20
+     -
+     - test-enable OR, one tie cell and 18 buffers that drive ``scan_out``
+       low before stitching
+   * - total
+     - 63,406
+     - 5,218
+     - and nine SRAMs (eight 128x64, one 256x32)
+
+The estimate fell short in three ways that run through every unit. ASAP7's
+only flop with a scan twin (DFFHQN) has neither enable nor reset, so the
+1,532 flops that need either are each mapped as a flop with a multiplexer or
+gate in front. Adders and multiplier trees are mapped by Yosys without the
+platform's adder map, whose full-adder cells are too slow at 1 ns, and their
+XOR, XNOR and majority cells alone come to 16,076. The flop has only an
+inverted output, and over 3,000 inverters follow flop outputs. The search
+also carries two fourth-power lanes, because the load squares two samples a
+cycle, and each lane has its own pair of multipliers.

@@ -58,22 +58,29 @@ skips a net whose driver is one of its own buffer types, so the tap is a
 ``BUFx16f`` cell.
 
 The SRAM clock pins are taken off ``clk_search`` before the tree is built.
-Afterwards each SRAM gets a ``BUFx12f`` of its own (``clk_sram_buffer_N``)
+Afterwards each SRAM gets a ``BUFx16f`` of its own (``clk_sram_buffer_N``)
 beside its pin edge, driven from the same net as the nearest leaf buffer of
-the search tree. The two clock pins of a 128x64 load about 50 fF, which on
-an ordinary leaf would add about 23 ps. A few ungated flops stand far from
-the centre (the reset synchronizer by its pin, for one), and any clock pin
-whose slew at SS is over 45 ps on placement estimates is moved onto a
-``BUFx6f`` beside it (``clk_slew_buffer_N``, one for each group of such
-pins within 20 um) in the same way.
+the search tree, so it sits at the depth of the region's flops. An SRAM
+clock pin loads 25 fF, and the two pins of a 128x64 about 50 fF, which a
+``BUFx16f`` drives alone with no slew buffer behind it. A few ungated flops
+stand far from the centre (the reset synchronizer by its pin, for one), and
+any flop clock pin whose slew at SS is over 45 ps on placement estimates is
+moved onto a ``BUFx6f`` beside it (``clk_slew_buffer_N``, one for each
+group of such pins within 20 um), a sibling of its old leaf.
 
-The tree builder can leave one branch a level deeper than the rest. Each
-SRAM and slew buffer more than 12 ps late against its region's flops, and
-each of the tree builder's leaves more than 25 ps late, is moved one level
-up its tree, and the move is kept only where it brings the pins closer to
-the region's mean. A leaf more than 25 ps early gets a delay buffer
-(``clk_branch_delay_N``) ahead of it. Only the far outliers move, because
-each move loads the level above and slows the rest of the region.
+The tree builder ends each tree with about fifteen leaf buffers on every
+net of its last level, and in the lanes region those nets span up to
+110 um. Every pin of the clock paths must stay under the specification's
+clock-path transition limit of 100 ps at every corner, so the trees are
+built to 80 ps at SS on placement estimates. Where a level of a region's
+tree is over that target, every net of that level in the region is split:
+its loads are cut into location groups of at most four, and each group gets
+a ``BUFx12f`` at its centre (``clk_split_buffer_N``). The whole level is
+split alike, so all sinks of the region stay at one depth, and each region
+is split once. No leaf is moved up a level to correct its latency, because
+a moved leaf loads the net above it from far away (eight lanes leaves moved
+so read 147.2 ps at SS in run ``signoff_4ce847b``). A leaf more than 25 ps
+early gets a delay buffer (``clk_branch_delay_N``) ahead of it.
 
 Balancing
 ---------

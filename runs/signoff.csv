@@ -11,16 +11,16 @@ doppler_tracker,bench_sustained_end_ns,44282.7
 doppler_tracker,bench_sustained_start_ns,14002.7
 doppler_tracker,bench_sustained_words,30217
 doppler_tracker,bench_words_per_cycle,1
-doppler_tracker,cell_area_um2,8912.13
+doppler_tracker,cell_area_um2,8744.82
 doppler_tracker,core_area_um2,20210.4
 doppler_tracker,die_area_um2,21474.8
 doppler_tracker,excepted_endpoints,2960
 doppler_tracker,exceptions,32
-doppler_tracker,hold_slack_ns,0.008778
+doppler_tracker,hold_slack_ns,0.008788
 doppler_tracker,max_delays_ns,24
 doppler_tracker,period_ns,1
-doppler_tracker,power_mw,52.756
-doppler_tracker,setup_slack_ns,0.019481
+doppler_tracker,power_mw,52.6038
+doppler_tracker,setup_slack_ns,0.024875
 doppler_tracker,synth_cells,63406
 doppler_tracker,timed_endpoints,23096
-doppler_tracker,wire_length_um,330446
+doppler_tracker,wire_length_um,330885

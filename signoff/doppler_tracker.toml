@@ -35,6 +35,19 @@ synth = "build/flow/results/asap7/doppler_tracker/base/1_2_yosys.v"
 odb = "build/flow/db/$stage.odb"
 gds = "build/flow/db/final.gds"
 
+# Hand-off views committed under views/, against those that make views just wrote
+[[rebuilt]]
+committed = "views/doppler_tracker.lef"
+built = "build/flow/views/doppler_tracker.lef"
+
+[[rebuilt]]
+committed = "views/doppler_tracker_SS.lib"
+built = "build/flow/views/doppler_tracker_SS.lib"
+
+[[rebuilt]]
+committed = "views/doppler_tracker_FF.lib"
+built = "build/flow/views/doppler_tracker_FF.lib"
+
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeregfile_128x64"
