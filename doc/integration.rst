@@ -5,7 +5,7 @@ Doppler tracker integration notes
 sample stream between the timing-recovery block on its west edge and the
 equalizer on its east edge. The control processor reaches its registers, and
 the laser tuning controller takes its offsets, on the north edge. Its outline
-is 172.53 x 124.47 um (run ``signoff_4ce847b``). The function is given in the
+is 172.53 x 124.47 um (run ``release_6d1766c``). The function is given in the
 *Doppler tracker specification* and the ports and registers in the *Doppler
 tracker interface*.
 
@@ -25,7 +25,7 @@ M5. The floorplan script places each group within the region given below,
 and the placer chooses the exact positions, which can move between runs.
 Positions are measured from the south-west corner of the outline.
 
-.. list-table:: Pin groups, with their positions in run ``signoff_4ce847b``
+.. list-table:: Pin groups, with their positions in run ``release_6d1766c``
    :header-rows: 1
 
    * - Pins
@@ -79,7 +79,7 @@ net. The points are listed under ``[power]`` ``sources`` in
 the power grid. A chip grid that is coarser than this, or that misses some
 crossings, gives a larger drop inside the block than the figures below.
 
-.. list-table:: Static IR drop, run ``signoff_4ce847b``, TT, 0.7 V
+.. list-table:: Static IR drop, run ``release_6d1766c``, TT, 0.7 V
    :header-rows: 1
 
    * - Rail
@@ -92,7 +92,7 @@ crossings, gives a larger drop inside the block than the figures below.
      - 5.6 mV (0.80%)
      - 27%
 
-The drop was computed at the power of the sustained workload, 52.8 mW in
+The drop was computed at the power of the sustained workload, 52.6 mW in
 all, with 3 mW added to each 128x64 SRAM and 1.5 mW to the 256x32 as the
 specification asks. The SRAM powers are estimates, since the SRAMs have
 typical views only. The specification's IR limit of 3% per rail covers the
@@ -113,7 +113,7 @@ The budgets themselves are derived in the *Doppler tracker specification*,
 section Sizes and margins. For ``clk_samp`` this means the timing-recovery
 block, this block and the equalizer.
 
-.. list-table:: Insertion delay from each clock pin, run ``signoff_4ce847b`` (ps)
+.. list-table:: Insertion delay from each clock pin, run ``release_6d1766c`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -123,49 +123,49 @@ block, this block and the equalizer.
      - Mean arrival
    * - ``clk_samp``
      - SS
-     - 225.6
-     - 282.0
-     - 234.7
+     - 226.7
+     - 277.1
+     - 225.2
    * - ``clk_samp``
      - TT
-     - 170.8
-     - 222.8
-     - 181.5
+     - 173.3
+     - 214.0
+     - 174.0
    * - ``clk_samp``
      - FF
-     - 140.9
-     - 193.6
-     - 152.6
+     - 143.7
+     - 179.0
+     - 145.8
    * - ``clk_reg``
      - SS
-     - 116.2
-     - 122.5
-     - 109.4
+     - 115.5
+     - 122.8
+     - 108.8
    * - ``clk_reg``
      - TT
-     - 84.6
-     - 90.9
-     - 80.7
+     - 84.1
+     - 91.3
+     - 80.2
    * - ``clk_reg``
      - FF
-     - 67.4
-     - 73.7
-     - 65.2
+     - 67.0
+     - 74.2
+     - 64.8
    * - ``clk_tune``
      - SS
-     - 61.2
-     - 65.2
-     - 57.8
+     - 60.8
+     - 64.4
+     - 57.3
    * - ``clk_tune``
      - TT
-     - 44.9
-     - 48.5
-     - 42.8
+     - 44.6
+     - 47.8
+     - 42.5
    * - ``clk_tune``
      - FF
-     - 36.2
-     - 39.7
-     - 34.8
+     - 35.9
+     - 39.1
+     - 34.6
 
 The earliest and latest sinks are late arrivals read by ``make
 clock_report`` on the extracted layout, with the 5% late derate and the
@@ -298,14 +298,18 @@ inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. No flop has a reset pin, so assert all three resets
 after a test before the block is used again. ``scripts/scan_shift.sh``
 shifts a pattern through every chain of the final netlist under these
-conditions, and it passed in run ``signoff_4ce847b``.
+conditions, and it passed in run ``release_6d1766c``.
 
-The lengths below were traced in that run's final netlist, from each
-``scan_in`` port through every flop's SI and QN to its ``scan_out`` port,
-and they agree with the scan stitch log. The flow now reorders the chains
-after the clock tree, so a later run can give other lengths.
+The chains are cut and ordered after the clock tree is built
+(``flow/scan_order.tcl``). The 16 ``clk_samp`` chains take the regions laid
+end to end, so each stays in one region or crosses once into the next, and
+within a region each chain visits its clock leaves from the latest to the
+earliest, with every leaf's flops together. The lengths below are those of
+run ``release_6d1766c``, as the scan order stage printed them and the floorplan
+check traced them from each ``scan_in`` through SI and QN to its
+``scan_out``.
 
-.. list-table:: Scan chains, run ``signoff_4ce847b``
+.. list-table:: Scan chains, run ``release_6d1766c``
    :header-rows: 1
 
    * - Chain
@@ -326,11 +330,11 @@ after the clock tree, so a later run can give other lengths.
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3
      - ``clk_samp``
-     - 289
+     - 288
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - ``clk_samp``
-     - 288
+     - 289
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - ``clk_samp``
@@ -366,11 +370,11 @@ after the clock tree, so a later run can give other lengths.
      - ``scan_in[12]``, ``scan_out[12]``
    * - 13
      - ``clk_samp``
-     - 288
+     - 289
      - ``scan_in[13]``, ``scan_out[13]``
    * - 14
      - ``clk_samp``
-     - 289
+     - 288
      - ``scan_in[14]``, ``scan_out[14]``
    * - 15
      - ``clk_samp``
@@ -441,7 +445,7 @@ Each Liberty model is written in a session of its own, because one session
 holds one corner. The constraints for the models leave out the input
 driver, since the model would otherwise count it in every input arc. For
 the same reason the models' insertion delays read lower than the clock
-table above (``clk_samp`` 182 to 263 ps at SS in run ``signoff_4ce847b``),
+table above (``clk_samp`` 188 to 258 ps at SS in run ``release_6d1766c``),
 whose figures include that driver. Every arc that passes through an SRAM is
 an estimate, because the SRAMs have typical views only and are timed at SS
 and FF from those views with the extra derate.
@@ -473,6 +477,30 @@ its setup and hold arcs, and with the derates taken out the model's input
 figures equal the flat ones within 0.01 ps. The tolerance at the outputs is
 3 ps, for table interpolation alone, because clock-to-output arcs are
 derated like the flat cells. No boundary path passes through an SRAM.
+.. list-table:: Largest model-minus-flat difference of a port in each group, run ``release_6d1766c`` (ps, tolerance in brackets)
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - SS
+     - FF
+   * - ``in_*``
+     - input setup, hold required
+     - +13.4 (16.1), -21.3 (24.4)
+     - +9.4 (12.1), -12.4 (15.5)
+   * - ``reg_*`` inputs
+     - input setup, hold required
+     - +8.2 (11.3), -9.9 (12.8)
+     - +4.8 (7.8), -5.4 (8.4)
+   * - ``scan_in``
+     - input setup, hold required
+     - +14.1 (16.7), -5.5 (8.4)
+     - +9.4 (12.2), -3.6 (6.6)
+   * - ``out_*``, ``reg_*`` outputs, ``laser_*``, ``scan_out``
+     - clock to output
+     - 0.0 (3.0)
+     - 0.0 (3.0)
+
 ``make check_views_bad`` runs the same check on views broken on purpose (a
 pin on the wrong layer and a clock pin without its clock attribute), and it
 must fail on both.
@@ -480,12 +508,12 @@ must fail on both.
 When you time the chip with the models, note three things:
 
 * The models have a late clock-to-output arc only, so the earliest output
-  change is later in the model than in the block, by up to 36 ps at SS and
-  20 ps at FF in run ``signoff_4ce847b``. Take hold at the receiving block
+  change is later in the model than in the block, by up to 21.2 ps at SS and
+  11.1 ps at FF in run ``release_6d1766c``. Take hold at the receiving block
   from the flat figures, or subtract that much.
 * Setup and hold at the inputs carry no on-chip-variation derate in the
   model, so they are optimistic by up to 5% of the block's internal delay
-  (26 ps at SS). Apply a check derate or that margin at the chip.
+  (21.3 ps at SS in the same run). Apply a check derate or that margin at the chip.
 * The models contain no registers, so ``at_mean_arrival`` in the constraints
   finds none, and port delays then count from the clock pin. Compare
   required and arrival times, not slacks, between the model and the block.

@@ -697,7 +697,10 @@ at a 20 um pitch crosses the M7 straps, with 3 mW for each 128x64 macro and
 Cells are LVT (flops and clock buffers), RVT and SLVT, with SLVT at most 28%
 of cells. Scan uses mux-D flops (SDFH, QN only, so chains invert) in 18
 chains: 16 on clk_samp, one on clk_reg and one on clk_tune. No chain ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. The chains are ordered once the clock tree
+is built: each clk_samp chain stays in one region or crosses once into the
+next, and visits its clock leaves from the latest to the earliest, so that
+neighbours on a chain see little skew and need few hold buffers.
 
 Sizes and margins
 -----------------

@@ -9,7 +9,8 @@ the trunk's end beside the gates. The limits come from the specification's
 Clocks and root gates section: at most 100 ps of trunk ahead of any gate,
 at most 350 ps of insertion delay to every clk_samp flop and SRAM clock pin,
 and at most 80 ps of skew across the regions and the ungated leaf, all at
-SS, with the clock-pin slew at TT at most 60 ps.
+SS, with the clock-pin slew at TT at most 60 ps and the transition at every
+pin of the clock paths at most 100 ps at every corner.
 
 Trunk and gates
 ---------------
@@ -96,34 +97,67 @@ small overshoot is not chased.
 Measured latencies
 ------------------
 
-The figures below are from the routed database of commit ``986d5e7``
-(run ``full_986d5e7``), read by ``make clock_report`` with the parasitics
-that ``flow/extract.tcl`` extracted from the routed wires, in the functional
+The figures below are from the routed layout of run ``release_6d1766c``
+(``make signoff`` on a clean checkout of commit ``6d1766c``), read by
+``make clock_report`` and ``make path_reports`` with the parasitics that
+``flow/extract.tcl`` extracted from the routed wires, in the functional
 mode. Shift mode gives the same latencies, since the gates are open in both.
 Latencies are late arrivals from the clk_samp pin, the port driver counted.
-The figures of earlier runs (``full_41a01f9`` and before) were read without
-wire parasitics, since the report did not read its extraction back, and are
-superseded.
 
-.. list-table:: Trunk, clk_samp pin to each gate's clock input
+.. list-table:: Each root's clock input and gated output (ps)
+   :header-rows: 1
+
+   * - Root
+     - SS input, output
+     - TT input, output
+     - FF input, output
+   * - ``u_gate_lanes``
+     - 77.4, 96.7
+     - 61.6, 75.6
+     - 53.0, 63.9
+   * - ``u_gate_search``
+     - 77.4, 97.3
+     - 61.6, 75.9
+     - 53.0, 64.1
+   * - ``u_gate_loop``
+     - 77.5, 100.0
+     - 61.6, 77.1
+     - 53.1, 64.6
+   * - ungated tap ``clk_ungated_tap6297``
+     - 137.7, 156.1
+     - 106.1, 120.1
+     - 88.2, 100.0
+
+The tap's input is later than the gates' because the balancing buffers of
+the ungated leaf stand ahead of it.
+
+Each gate's enable comes from a register of ``gate_control`` and must
+arrive within the low phase of the clock at the gate. That check is the
+closest of the gating scheme, and it holds with about half a period to spare.
+
+.. list-table:: Setup slack at each gate's enable, func, SS (ps)
    :header-rows: 1
 
    * - Gate
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - Enable register
+     - Register clock
+     - Enable arrival
+     - Slack
    * - ``u_gate_lanes``
-     - 77.3
-     - 61.1
-     - 52.4
+     - ``enable[0]``
+     - 243.5
+     - 425.9
+     - 526.6
    * - ``u_gate_search``
-     - 77.3
-     - 61.1
-     - 52.4
+     - ``enable[1]``
+     - 246.3
+     - 413.1
+     - 541.3
    * - ``u_gate_loop``
-     - 77.4
-     - 61.1
-     - 52.5
+     - ``enable[2]``
+     - 243.2
+     - 454.0
+     - 498.1
 
 .. list-table:: Latency by region at SS (FF in brackets), in ps
    :header-rows: 1
@@ -135,26 +169,24 @@ superseded.
      - Maximum
    * - lanes
      - 1,799
-     - 225.6 (140.9)
-     - 253.1 (167.0)
-     - 278.8 (193.6)
+     - 226.7 (143.7)
+     - 243.8 (157.5)
+     - 264.2 (177.2)
    * - search
      - 2,214
-     - 229.6 (145.2)
-     - 259.0 (165.0)
-     - 282.0 (185.5)
+     - 237.5 (151.4)
+     - 247.6 (158.9)
+     - 277.1 (179.0)
    * - loop
      - 565
-     - 251.4 (158.5)
-     - 254.8 (162.1)
-     - 258.2 (165.4)
+     - 234.4 (149.5)
+     - 238.1 (153.2)
+     - 241.9 (156.5)
    * - ungated
      - 49
-     - 233.2 (147.8)
-     - 256.6 (168.6)
-     - 263.5 (174.0)
-
-The SRAM clock pins arrive at 261.6 to 273.0 ps at SS.
+     - 231.7 (148.0)
+     - 241.3 (156.3)
+     - 246.9 (162.5)
 
 .. list-table:: Against the limits
    :header-rows: 1
@@ -164,29 +196,28 @@ The SRAM clock pins arrive at 261.6 to 273.0 ps at SS.
      - Measured
    * - trunk, pin to gate, SS
      - 100 ps
-     - 77.4 ps
-   * - insertion delay, SS (at ``u_search/u_control/select_x_bank[1]``)
+     - 77.5 ps
+   * - insertion delay, SS (at ``u_search/u_banks/u_bank3/u_macro/wclk``)
      - 350 ps
-     - 282.0 ps
+     - 277.1 ps
    * - skew across the regions and the ungated leaf, SS
      - 80 ps
-     - 56.3 ps (52.0 ps at TT, 52.7 ps at FF)
+     - 50.4 ps (40.7 ps at TT, 35.4 ps at FF)
+   * - transition at every clock-path pin, SS / TT / FF
+     - 100 ps
+     - 81.5 / 77.6 / 78.8 ps, at ``clk_split_buffer_306328/A``
    * - clock-pin slew, TT
      - 60 ps
      - no flop or SRAM clock pin over the limit (the sign-off clocks check
-       passes on the same database)
+       passes on the same layout)
 
-The worst slew on any pin of the trees is 146.7 ps at TT (153.2 ps at
-FF), at the input of one leaf buffer of the lanes tree
-(``clkbuf_leaf_110_clk_lanes/A``). No limit binds a buffer input there
-(the Liberty limit is 320 ps), but a slew that size on a clock net is a
-weakness that the tree step does not yet repair.
-
-The ungated leaf's clock pins are split into slew-buffer groups by location
-(within 20 um of each other) since commit ``04c20d2``: in the first full
-run the reset synchronizer's last stage hung 110 um from the buffer that
-served nine pins at the other side of the block, and read 110.7 ps of slew
-at TT.
+Before the split levels, run ``signoff_4ce847b`` read 147.2 ps at SS at the
+input of a lanes leaf that the tree step had moved up a level, 56.3 ps of
+skew and 282.0 ps of insertion delay. The latest sink is now an SRAM write
+clock, 29.5 ps behind its region's mean. The ungated leaf's clock pins are
+split into slew-buffer groups by location (within 20 um of each other),
+because a buffer at the centre of pins 110 um apart leaves the far one at
+the end of a long wire.
 
 Measuring
 ---------
@@ -197,7 +228,8 @@ func and shift), with parasitics extracted from the routed wires. It prints
 the trunk latency to each gate, each region's minimum, mean and maximum
 latency, the insertion delay and skew over every clk_samp flop and SRAM
 clock pin, every SRAM clock pin's latency, and the worst slew over every
-pin of the three clock trees, and exits with 1 where a limit is missed. In
+pin of the clock paths against the constraints' clock-path limit, and exits
+with 1 where a limit is missed. In
 shift mode the scan enable is held at the flops rather than at the ports,
 because OpenSTA passes no clock edge through an ICG whose test enable is a
 constant 1.

@@ -74,3 +74,21 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,912.1
+   * - ``full_6c15fa3`` (in `release_6d1766c <release_6d1766c.rst>`_)
+     - ``6c15fa3``
+     - working build to GDS and views, sign-off with ``--record``: every check passes but ``rebuilt`` (no views committed yet)
+     - +24.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,744.8
+   * - `release_6d1766c <release_6d1766c.rst>`_
+     - ``6d1766c``
+     - ``make signoff`` with ``--release`` from a clean checkout: release 1.0
+     - +24.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,744.8

@@ -8,52 +8,116 @@ the Doppler shift of a low-orbit pass (±4.5 GHz at up to 70 MHz/s), a
 memory-based 1,024-point FFT of the fourth power finds the offset at the start
 of a pass, and offsets that grow towards ±1 GHz are handed to the
 local-oscillator laser in 244 kHz steps. The block is laid out flat in ASAP7
-with about 61,500 standard cells and nine SRAMs, three clocks (`clk_samp`,
+with 63,406 synthesized standard cells and nine SRAMs, three clocks (`clk_samp`,
 `clk_reg`, `clk_tune`), a planned sample-clock trunk with three root gates, and
 two modes (functional and scan shift).
 
 ![routed layout](runs/layout.png)
 
-The design is **signed off**: `make signoff` on a clean checkout of commit
-`4ce847b` built it from synthesis to GDS, and `signoff` gave SIGNOFF PASS in
-both modes at SS, TT and FF (run `signoff_4ce847b`). The project's own
-scripts on the same layout passed as well. The figures below come from the
-runs named in each row, and the table of runs and their records are in
-`runs/`.
+The design is **released as 1.0** at commit `6d1766c`: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
+synthesis to GDS and the hand-off views, `signoff run
+signoff/doppler_tracker.toml --release` gave SIGNOFF PASS in both modes at
+SS, TT and FF, and every one of the project's own scripts passed (run
+`release_6d1766c`, recorded in `runs/release_6d1766c.rst`). The figures below
+come from the runs named in each row, and the table of runs is in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit `6d1766c`, signed off by run `release_6d1766c`. It
+holds:
+
+- the RTL (frozen at `3cc69bc`), the bit-accurate model, the generated test
+  cases and the self-checking testbench;
+- both modes' constraints (`constraints/`), the flow from synthesis to GDS
+  with its timing ECO stage (`flow/`, `Makefile`), and the sign-off
+  configuration (`signoff/`);
+- the hand-off views that `make views` writes from the final layout: GDS,
+  LEF abstract, SS and FF Liberty models, netlist, SPEF and both modes' SDC.
+  The abstract and the two models are committed in `views/` as generated
+  files, and sign-off compares them with those just built;
+- the specification, the interface, the integration notes, the trunk plan
+  with each gate's measured latency, and the design review (`doc/`);
+- the run records (`runs/`).
+
+| Release figure, run `release_6d1766c` | Value |
+|---|---|
+| Setup slack, func, SS / TT / FF | +24.9 / +274.3 / +407.3 ps |
+| Setup slack, shift, SS | +5,416 ps |
+| Hold slack, SS / TT / FF (both modes) | +17.6 / +17.6 / +8.8 ps |
+| clk_samp insertion delay, skew, trunk (SS, `make clock_report`) | 277.1 ps, 50.4 ps, 77.5 ps |
+| Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps (limit 100) |
+| Hold buffers (shift paths only, functional, both) | 733 (17, 716, 0) |
+| Placed cells, standard-cell area, utilization | 65,330, 8,744.8 um², 56.6% |
+| Workload power, link-down ratio | 52.6 mW, 3.6% |
+| Static IR drop, DRC, LVS | 0.80%, 0 markers, clean |
+
+Known weaknesses of the release:
+
+- Equivalence passes, but 1 of its 17,214 compare points
+  (`u_reg_port.cfg_addr[5]`) rests on 20,000 random cycles, not a proof.
+- One control mutant survives (19 of 20 caught): the search window's load
+  strobe held at 1 (`peak_picker.v`, line 30). It changes only when a
+  `SEARCH_WINDOW` write takes effect during a search, which the interface
+  leaves free. An internal assertion cannot be compiled against the
+  flattened mutant netlist, and no better test was written. The argument is
+  in `runs/signoff_4ce847b.rst`.
+- The timing models have a late clock-to-output arc only, and their setup
+  and hold arcs carry no on-chip-variation derate (see the integration
+  notes, section View check). The SRAMs have typical views only, so every
+  figure through them, inside the block, is an estimate with a 10% derate.
+- Functional hold still takes 716 buffers, mostly on register-to-register
+  paths with no logic (the lanes' sample delay lines and the port
+  registers) that cross between leaves.
+- The flow's stage stamps are rewritten by each `make` in the build folder,
+  so two `make` commands at once in one build folder can race and rebuild
+  stages. Run one `make` at a time in a build folder.
+- The lock is compared in the source checkout by `make signoff`, since the
+  clean clone has no locked copy beside it, where sign-off reports it as not
+  applicable.
 
 ## Targets and results
 
-Run `signoff_4ce847b` is `make signoff` on a clean checkout of commit
-`4ce847b` (flow of `986d5e7`, RTL of `3cc69bc`, the RTL freeze). Its final DEF
-is byte-identical to that of the working run `full_986d5e7`, and every
-sign-off figure below is the same in both runs. The bench figures come from
-the same runs.
-Placement and clock figures are at SS unless the row says otherwise.
+Every figure below is from run `release_6d1766c` (`make signoff` on a clean
+checkout of commit `6d1766c`, flow of `6d1766c`, RTL of `3cc69bc`) unless
+the row names another run. Clock figures are at SS unless the row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | ≥ 0 | +19.5 ps / +274.5 ps / +403.7 ps | signoff_4ce847b |
-| Setup slack, shift, SS | ≥ 0 | +5,350 ps | signoff_4ce847b |
-| Hold slack, worst of both modes and corners | ≥ 0 | +8.8 ps (FF) | signoff_4ce847b |
-| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in the SDC; `sdc` check passes | signoff_4ce847b |
-| Port budgets (samples 400/450 ps, laser 4.4 ns, register port 2.0 ns) | as given | in the SDC from the mean clock arrival; port skew 24.8 ps | signoff_4ce847b |
-| clk_samp insertion delay | ≤ 350 ps | 282.0 ps at the latest flop by `make clock_report`; mean 234.7 ps in sign-off | signoff_4ce847b |
-| Clock skew across regions and ungated leaf | ≤ 80 ps | 56.3 ps by `make clock_report`; 52.9 ps in sign-off | signoff_4ce847b |
-| Trunk, pin to root gate | ≤ 100 ps | 77.4 ps, each gate (`doc/trunk_plan.rst`) | signoff_4ce847b |
-| Clock-pin slew at TT | ≤ 60 ps | 34.2 ps (sign-off) | signoff_4ce847b |
-| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | signoff_4ce847b |
-| Loop delay | ≤ 10 cycles | 9 | signoff_4ce847b (bench) |
-| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | signoff_4ce847b (bench) |
-| Throughput | one word a cycle | 1.000 word per cycle | signoff_4ce847b (bench) |
-| SLVT share | ≤ 28% of cells | 0.79% (522 of 66,066, final layout) | signoff_4ce847b (`make final_shares`) |
-| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,561 of 4,610, final layout) | signoff_4ce847b (`make final_shares`) |
-| Link-down standard-cell power | ≤ 15% of full load | 3.8% (1.005 of 26.283 mW, final layout with its SPEF) | signoff_4ce847b (`scripts/power_ratio.sh`) |
-| Static IR drop | ≤ 3% per rail | 0.80% (5.6 mV) | signoff_4ce847b |
-| Utilization at floorplan, aspect | 53%, 1.4:1 | 53.04%, 1.400:1 (core 169.3 x 121.0 um) | place_aaf3f75 |
-| Synthesized cells | ≤ 1.5 x 104,000 | 63,406 (58,318 logic) | signoff_4ce847b |
-| Power on the workload | | 52.8 mW (34.4 mW in the SRAMs, 1.2 mW leakage) | signoff_4ce847b |
-| DRC, LVS, router violations | none | 0, clean, 0 | signoff_4ce847b |
+| Both modes signed off at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS with `--release` | release_6d1766c |
+| Setup slack, func, SS / TT / FF | ≥ 0 | +24.9 ps / +274.3 ps / +407.3 ps | release_6d1766c |
+| Setup slack, shift, SS | ≥ 0 | +5,416 ps | release_6d1766c |
+| Hold slack, worst of both modes and corners | ≥ 0 | +8.8 ps (FF) | release_6d1766c |
+| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in both SDCs; `sdc` check passes | release_6d1766c |
+| Samples: input delay, output delay | 400 ps, 450 ps | in the SDC from the mean clock arrival; port skew 16.3 ps | release_6d1766c |
+| Laser offset output delay | 4.4 ns | in the SDC; `slack` passes | release_6d1766c |
+| Register port input and output delay | 2.0 ns | in the SDC; `slack` passes | release_6d1766c |
+| clk_samp insertion delay, every flop and SRAM clock pin | ≤ 350 ps | 277.1 ps (`make clock_report`); mean 225.2 ps in sign-off | release_6d1766c |
+| clk_samp skew across all regions | ≤ 80 ps | 50.4 ps (`make clock_report`); 33.3 ps in sign-off | release_6d1766c |
+| Trunk ahead of each root gate | ≤ 100 ps | 77.5 ps (`doc/trunk_plan.rst`) | release_6d1766c |
+| Transition on every clock-path pin, every corner and mode (specification) | ≤ 100 ps | 81.5 / 77.6 / 78.8 ps at SS / TT / FF (`make clock_report`) | release_6d1766c |
+| Clock-pin slew at TT (kit) | ≤ 60 ps | 30.7 ps (sign-off) | release_6d1766c |
+| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | release_6d1766c |
+| Loop delay, NCO register back to itself | ≤ 10 cycles | 9 | release_6d1766c (bench) |
+| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | release_6d1766c (bench) |
+| Throughput | one word a cycle | 1.000 word per cycle | release_6d1766c (bench) |
+| SLVT share | ≤ 28% of cells | 0.81% (of 63,517, final layout) | release_6d1766c (`make final_shares`) |
+| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,561 of 4,610, final layout) | release_6d1766c (`make final_shares`) |
+| Link-down standard-cell power | ≤ 15% of full load | 3.6% (0.935 of 26.168 mW, final layout with its SPEF) | release_6d1766c (`scripts/power_ratio.sh`) |
+| Static IR drop per rail | ≤ 3% | 0.80% (VSS, 5.6 mV); VDD 0.65% | release_6d1766c |
+| Floorplan: utilization at floorplan, aspect | 53%, 1.4:1 | 53.07%, 1.400:1 (core 168.21 x 120.15 um) | release_6d1766c (`make check`) |
+| Outline (locked goal) | ≤ 21,480 um² | 21,474.8 um² (172.53 x 124.47 um) | release_6d1766c |
+| Signal routing layers | M1 to M7 | M2 to M7; `routing` passes | release_6d1766c |
+| Scan chains | 18, none ending on a synchronizer's first stage | 18, each on its clock leaves in order with at most one region crossing; `scripts/scan_shift.sh` passes | release_6d1766c |
+| Synthesized size | specification: 63,406 (first estimate 52,000); sign-off bar 1.5 x the locked 104,000 | 63,406 (58,318 logic) | release_6d1766c |
+| DRC, LVS, router violations | none | 0, clean, 0 | release_6d1766c |
+| Power on the workload | | 52.6 mW (34.4 mW in the SRAMs, 1.2 mW leakage) | release_6d1766c |
 
+The cell counts are named by what they count: 63,406 standard cells
+synthesized, 63,517 logic, buffer and clock cells in the final layout
+(`scripts/hold_buffers.tcl`, without taps, fill and tie cells), and 65,330
+placed cells in sign-off, which adds the 1,813 tie cells.
 
 ## Documents
 
@@ -62,7 +126,8 @@ Placement and clock figures are at SS unless the row says otherwise.
 | `doc/specification.rst` | function, number formats, pipeline, loop, search, clocks and gates, resets, floorplan, sizes and margins |
 | `doc/interface.rst` | ports, register port handshake, register map, requests that meet |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
-| `doc/trunk_plan.rst` | the sample-clock trunk and each gate's measured latency |
+| `doc/trunk_plan.rst` | the sample-clock trunk and trees, each root's measured latency and enable slack |
+| `doc/integration.rst` | integration notes for the chip team: pins, halo, supply and IR, clocks, resets, scan, software sequence, hand-off views |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 
 ## Layout of the repository
@@ -75,7 +140,8 @@ Placement and clock figures are at SS unless the row says otherwise.
 | `tb/` | the self-checking testbench (twelve runs), the four-state reset check, the scan shift bench and the power wrapper |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis settings and the project's own Tcl stages |
-| `scripts/` | the project's own checks: floorplan, placement gate, gated share, SLVT share, clock report, scan shift, power ratio, CI |
+| `scripts/` | the project's own checks and reports: floorplan and chain order, placement gate, gated share, SLVT share, clock report, hold buffers, worst paths, root gates, view check, scan shift, power ratio, CI |
+| `views/` | the committed hand-off abstract and SS and FF timing models, generated by `make views` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | run records, the table of runs and the layout picture |
 
@@ -89,13 +155,20 @@ with NumPy for the reference model.
 
 ## Commands
 
+Run one `make` at a time in a build folder: each `make` rewrites the stage
+stamps, and two at once can race and rebuild stages.
+
 | Command | What it does |
 |---|---|
 | `scripts/ci.sh` | the test command: RTL sign-off checks (lock, design, bench, mutants, coverage), the flow through global placement and scan stitch, the placement gate in both modes, early sign-off, and the floorplan check with its bad input |
-| `make all` | synthesis to detailed placement, timing at SS in both modes, floorplan, gated-share and SLVT checks |
-| `make final` | every stage to the routed, filled database and its GDS, with the timing ECO stage (`make eco`) between detailed route and fill |
-| `make clock_report timing final_shares` | the clock tree report, timing, and the gated and SLVT shares of the final layout, with parasitics extracted once by `flow/extract.tcl` |
-| `make signoff` | rebuilds every result from a clean checkout to GDS and views, runs `signoff`, the clock report, the share checks, the scan shift and the power ratio on the final layout, and fails where any of them fails |
+| `make all` | synthesis to detailed placement, timing at SS in both modes, floorplan, chain order, gated-share and SLVT checks |
+| `make final` | every stage to the routed, filled database and its GDS, with the scan order stage after the clock tree and the timing ECO stage (`make eco`) between detailed route and fill |
+| `make views` | the hand-off views from the final layout into `build/flow/views/` |
+| `make clock_report timing final_shares` | the clock tree report (latency, skew, the transition at every clock-path pin), timing, and the gated and SLVT shares of the final layout, with parasitics extracted once by `flow/extract.tcl` |
+| `make hold_buffers path_reports` | hold buffers by class, the worst setup and hold paths, each root gate's latency and enable slack |
+| `make check_views check_views_bad` | the view check on the built views, and on views broken on purpose, where it must fail |
+| `make check_chain_order_bad` | the chain order check on the chains as stitched before the tree, where it must fail |
+| `make signoff` | rebuilds every result from a clean checkout to GDS and views, compares the lock in this checkout, runs `signoff` (with `SIGNOFF_FLAGS=--release` for a release) and every own script on the final layout, and fails where any of them fails |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 | `tb/run_xcheck.sh` | four-state simulation (Icarus): no control output unknown after each reset |
 | `scripts/scan_shift.sh` | shifts a pattern through all 18 chains of the placed or final netlist |
@@ -104,47 +177,36 @@ with NumPy for the reference model.
 ## Status
 
 What is closed:
-- Specification, interface and design review (`doc/`), reference model and
-  generated cases, full RTL with `BUTTERFLIES` = 1 (the size nearest 52,000
-  cells; two butterflies would add about 13,000 cells).
-- The bench (twelve runs, about 23 s together), coverage (98.9% of lines,
-  98.4% of branches) and mutants (30 of 30 over all modules, 19 of 20 in
-  control logic) pass in sign-off, and the bench passes on both netlists
-  from random starts (`gatesim`).
-- Synthesis, floorplan, power grid, scan swap and 18 stitched chains, trunk
-  and root gates, clock trees with balancing, SRAM and slew buffers, repair,
-  routing, the timing ECO stage, fill and GDS.
-- `make signoff` from a clean checkout of `4ce847b` (run `signoff_4ce847b`):
-  SIGNOFF PASS, every applicable check passing (slack, electrical, clocks, DRC, LVS,
-  routing, IR drop, power, equivalence, crossings, gatesim, bench, coverage,
-  mutants, record among them). `lock` could not compare in the clone, which
-  has no lock folder beside it, and passed in the working checkout.
-- The project's scripts on the final layout: `make clock_report` passes in
-  both modes at SS, TT and FF, `scripts/scan_shift.sh` passes through all
-  18 chains of the final netlist, gated share and SLVT share pass, and
-  `scripts/power_ratio.sh` reads a link-down ratio of 3.8% with the final
-  layout's parasitics.
-- CI (`scripts/ci.sh`) passed in a fresh clone on `45f47a7` (782 s); its
-  first run is recorded in `runs/ci_12ba491.rst`.
+- Specification, interface, design review and integration notes (`doc/`),
+  reference model and generated cases, full RTL with `BUTTERFLIES` = 1.
+- The bench (twelve runs), coverage (98.9% of lines, 98.4% of branches) and
+  mutants (30 of 30 over all modules, 19 of 20 in control logic) pass in
+  sign-off, and the bench passes on both netlists from random starts
+  (`gatesim`).
+- The flow from synthesis to GDS: floorplan, power grid, scan swap and
+  stitch, trunk and root gates, clock trees with split levels, SRAM and slew
+  buffers and balancing, scan chains reordered by clock leaf after the tree,
+  repair, routing, the timing ECO stage, fill and GDS, and the hand-off
+  views.
+- Release 1.0 (run `release_6d1766c`), above: SIGNOFF PASS with
+  `--release`, the lock compared in the source checkout, and every own
+  script passing on the final layout (clock report with the clock-path
+  transition limit in both modes at SS, TT and FF, floorplan and chain
+  order, chain order rejected on the stripe-stitched chains, gated and SLVT
+  shares, hold buffers, path and gate reports, view check and its bad input,
+  scan shift on all 18 chains, power ratio).
+- Hold buffers fell from 3,862 (2,949 on shift paths) in run
+  `signoff_4ce847b` to 733 (17 on shift paths), the worst clock-path
+  transition from 147.2 ps to 81.5 ps at SS, and standard-cell area from
+  8,912.1 to 8,744.8 um² (`runs/release_6d1766c.rst`).
+- CI: the README's test command (`.ci/run`, which runs `scripts/ci.sh`)
+  passed 8 of 8 in 892 s with an empty HOME in a fresh clone of `6d1766c`
+  (recorded in `runs/release_6d1766c.rst`).
 
 What is open:
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
-- The worst clock-tree pin slew is 146.7 ps at TT (147.2 ps at SS), at the
-  input of a lanes leaf buffer that the trim step moved up a level. No
-  limit binds it. Two tree-stage changes were tried and not kept (see
-  `runs/signoff_4ce847b.rst`); a deeper lanes tree would be needed.
-- Equivalence passes, but 1 of its 17,214 compare points
-  (`u_reg_port.cfg_addr[5]`) rests on 20,000 random cycles, not a proof.
-- One control mutant survives (19 of 20 caught): the search window's load
-  strobe held at 1 (`peak_picker.v`, line 30). It changes only when a
-  `SEARCH_WINDOW` write takes effect during a search, which the interface
-  leaves free. An internal assertion cannot be compiled against the
-  flattened mutant netlist. The argument is in `runs/signoff_4ce847b.rst`,
-  and no better test was written.
-- The flow's own clock and timing figures before commit `04c20d2` (run
-  `full_41a01f9` and the trunk plan of that time) were read without wire
-  parasitics; they are superseded.
+- The known weaknesses listed under Release 1.0.
 
 RTL freeze: the RTL is frozen at commit `3cc69bc`. A later RTL change needs a
 reason from a report, a review or a failing test. None was made after it.
