@@ -24,8 +24,9 @@ come from the runs named in each row, and the table of runs is in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit `6d1766c`, signed off by run `release_6d1766c`. It
-holds:
+Release 1.0 is commit `6d1766c`, signed off by run `release_6d1766c`. The
+commits after it change only documents and run records, and were not run
+again. It holds:
 
 - the RTL (frozen at `3cc69bc`), the bit-accurate model, the generated test
   cases and the self-checking testbench;
