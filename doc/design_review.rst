@@ -174,3 +174,172 @@ the README's table of results.
      - After either reset the register port replays every configuration
        register to clk_samp before it acknowledges any clk_samp access.
      - ``test=resets``
+
+Release 1.1: sticky loss of lock
+--------------------------------
+
+The plan of the 1.1 change (*Release 1.1 change plan: sticky loss of lock*)
+was reviewed in the same way, against the requirements and the plan alone, by
+working cases edge by edge. The table keeps each finding with its failing case,
+the fix now in the plan and the specification, and the test that covers it.
+Where the review assumed a 1.0 behaviour that the plan did not state, the fix
+states it and says why the case cannot occur.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The plan did not say how ``word_advance`` and ``lanes_mask`` line up.
+       With a copy of the mask that reaches the loop a cycle late, every lanes
+       close made while locked would set the flag, and a one-cycle
+       ``in_valid`` gap just before a close could count either way.
+     - high
+     - The plan states the alignment: the word of a cycle is ``in_valid`` and
+       ``~lanes_mask`` of the cycle before, and the loss term reads the mask of
+       its own cycle from the same gate control register, so a lanes close is
+       never a loss and a gap in the cycle before the close counts as the
+       close.
+     - ``test=gating`` (lanes close while locked)
+   * - 18
+     - The ECO gave each new flop the clock of the nearest flop of its unit.
+       A unit that holds flops on two branches (gated and ungated) could give
+       ``lost_pending`` an ungated leaf, so that it sees edges while the loop
+       region is closed.
+     - high
+     - Each new flop takes the leaf of the nearest 1.0 flop on the same clock
+       net of the patched synthesis, chosen after placement, and the stage
+       reports the root gate of each chosen leaf.
+     - ECO report (``runs/eco_1_1.rst``), equivalence and gate simulation
+       of the 1.1 netlist
+   * - 19
+     - The new gates load ``lanes_mask``, ``loop_close_request``, the vote
+       count and ``LOCK_LEVEL``; a long branch can make a 1.0 path miss,
+       and the plan repaired only the new paths.
+     - high
+     - The repair step times every path of both modes on extracted wires and
+       stops if a path that the ECO did not touch misses; it may buffer only
+       nets that the ECO touched. Sign-off times the whole layout.
+     - sign-off slack of the 1.1 layout, before-and-after table
+   * - 20
+     - A fall on the edge where the close request rises, with the close push
+       launched on that edge, would leave ``lost_pending`` set in the closed
+       region, and the next pass would push a loss from before a reset.
+     - medium
+     - Not possible: the close push is marked on the edge after the request
+       rises and launches no earlier than the cycle after that, so it carries
+       the loss. The plan states the edges.
+     - ``test=gating`` (losses around the close)
+   * - 21
+     - If the gates were closed during ``rst_samp_n``, ``lost_pending`` would
+       keep a loss across the reset.
+     - medium
+     - Not possible: the gates are held open while the reset is asserted (1.0
+       rule, 64 ns minimum), so the reset clears ``lost_pending``. Stated.
+     - ``test=resets``
+   * - 22
+     - A region that closed with ``locked`` at 1 reopens; if the clear came a
+       cycle late, the missing word of the first cycle would count as a gap.
+     - medium
+     - Not possible: the enable and the clear rise on one edge, and the first
+       gated edge sees the clear. Stated.
+     - ``test=gating`` (reopen after a locked close)
+   * - 23
+     - After ``rst_reg_n`` a real loss before the replay closes the loop is
+       reported, so a read after the replay may return 1; after
+       ``rst_samp_n`` the loop runs while the replay rewrites its registers,
+       and a lock gained and lost then is reported.
+     - medium
+     - Stated as outcomes: the first read after ``rst_reg_n`` returns 0 unless
+       a loss arose after ``reg_ready_s`` rose; software clears the flag once
+       ``STATUS.replay_busy`` is low.
+     - ``test=resets``
+   * - 24
+     - A push with a loss launched just before a short ``rst_reg_n`` could be
+       taken after the reset.
+     - medium
+     - Not possible within the 64 ns minimum reset: the request drops two
+       clk_samp edges after ``reg_ready`` falls, and the register port sees it
+       low two clk_reg edges later. Stated.
+     - ``test=resets``
+   * - 25
+     - The ``lost_pending`` input runs through the vote compare and a route
+       from the gate control leaf at 1 GHz, with no budget.
+     - medium
+     - Measured on the routed 1.1 layout; the fallback (one more register
+       stage) is kept in reserve.
+     - sign-off slack at SS, worst-path report of the 1.1 layout
+   * - 26
+     - A generated name for the bit-81 flop would fall outside the qualified
+       crossing ``*status_data`` of sign-off.
+     - medium
+     - New flops keep the names of the patched synthesis
+       (``status_data[81]``); the crossing paths keep the 1 ns bound of the
+       constraints.
+     - sign-off crossings and slack of the 1.1 layout
+   * - 27
+     - Repair could have renamed or rebuffered the 1.0 nets that the ECO taps.
+     - medium
+     - Each 1.0 net is found by its driver's cell and output pin; a driver
+       that the 1.0 database lacks stops the stage. Sign-off's equivalence
+       check proves the ECO'd netlist against the patched synthesis.
+     - sign-off equivalence of the 1.1 layout
+   * - 28
+     - Fill cells and reconnected 1.0 cells were not in the frozen table.
+     - medium
+     - Fill is taken out and put back; the first run shows how sign-off counts
+       it. The new flops are listed as clock-tree sinks under ``except``.
+     - sign-off frozen check
+   * - 29
+     - A partitioned 1.0 would need a new partition pin for bit 81.
+     - medium
+     - Not the case: 1.0 is one flat block. Stated.
+     - sign-off frozen ``pins``
+   * - 30
+     - "A loss not yet pushed" did not say whether pushed means launched or
+       taken.
+     - low
+     - Pushed means loaded at a launch; a push in flight at ``rst_samp_n`` is
+       taken or dropped, as for the other status words. Stated.
+     - ``test=resets``
+   * - 31
+     - New scan flops: reset style, scan enable and hold on the cut links
+       were open.
+     - low
+     - ASAP7 scan flops have no reset pin and the design resets
+       synchronously; SE comes from the neighbour's net; the chain check
+       runs through every chain of the 1.1 netlist.
+     - ``scripts/scan_shift.sh`` on the 1.1 layout
+   * - 32
+     - "A fall in the cycle in which the close request rises" read two ways.
+     - low
+     - Restated by edges: a fall on edge k is a loss, on edge k+1 it is not.
+     - ``test=gating``
+   * - 33
+     - A close withdrawn during the drain had no outcome.
+     - low
+     - The close completes and the region reopens with a clear (1.0
+       behaviour); no loss. Stated.
+     - ``test=gating``
+   * - 34
+     - The read on a take edge and the first read after ``rst_tune_n`` had
+       no row.
+     - low
+     - Rows added.
+     - ``test=registers``, ``test=laser``
+   * - 35
+     - The latency said "twice the push period" for a fall on a launch
+       cycle; the bound is one period.
+     - low
+     - One bound: 4,096 loop cycles plus three clk_reg cycles.
+     - ``test=workload``
+   * - 36
+     - ``lock_lost`` named both the detector's loss term and the register.
+     - low
+     - The term is ``lock_loss``; the register is ``lock_lost``.
+     - review of the patch

@@ -273,6 +273,31 @@ sequence:
    ``LOOP_STATUS`` and ``OFFLOAD_COUNT`` show the lock and the offload steps.
 #. At the end of the pass, write ``GATE_CTRL`` = 0.
 
+Loss of lock
+~~~~~~~~~~~~
+
+From release 1.1, ``LOOP_STATUS`` bit 1 (``LOCK_LOST``) tells you that the loop
+lost its lock since you last cleared the bit, even if it locked again before
+you looked. Bit 0 still shows the lock as it stood at the last status push.
+Use it as follows:
+
+#. Once the loop has locked in a pass, write ``LOOP_STATUS`` = 2 to clear any
+   loss from the acquisition.
+#. Read ``LOOP_STATUS`` as often as the pass needs. If bit 1 is set, the loop
+   slipped at least once; note it, then write 2 to clear it. A loss that
+   arrives on the same clk_reg edge as your write is kept.
+#. After a reset, clear bit 1 once ``STATUS.replay_busy`` is low, since the
+   loop may have locked and lost while the replay rewrote its registers.
+
+The bit is sticky, not a counter, so several losses between two reads show as
+one. It is set about 4.1 us (one status push period of the loop) after the
+fall at most. A closed loop, a ``LOOP_CTRL`` load, a lanes close and the close
+that the replay makes after a reset are not losses. You can miss a loss only
+around resets: one not yet pushed when ``rst_samp_n`` arrives is dropped (the
+reset shows in ``STATUS``), and one while the register port is in reset or in
+the first 22 ns after ``rst_reg_n`` ends is discarded, so that you never read
+a loss from before the reset.
+
 Scan
 ----
 

@@ -201,7 +201,9 @@ Register map
 Addresses are byte addresses. "samp" registers are copied into the clk_samp
 region that uses them; "reg" registers stay in the register file; "status"
 registers are copies pushed from clk_samp. Unused bits and write-only (WO)
-registers read as zero.
+registers read as zero. A RW1C bit is cleared by writing 1 to it; writing 0
+leaves it. A write to ``LOOP_STATUS`` is a clk_reg access, acknowledged at once
+also while clk_samp is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +362,11 @@ registers read as zero.
      - rho
    * - 0x0098
      - ``LOOP_STATUS``
-     - RO
+     - RW1C
      - status
      - 0
-     - [0] locked
+     - [0] locked, read only; [1] ``LOCK_LOST``, a loss of lock pushed since
+       the last clear, cleared by a write with bit 1 set (from release 1.1)
    * - 0x009C
      - ``OFFLOAD_COUNT``
      - RO
@@ -473,6 +476,23 @@ Requests that meet
    * - ``OFFLOAD_CTRL`` cleared while a step is in transfer
      - That step completes and is strobed within 128 clk_samp and 4 clk_tune
        cycles of the acknowledge; no further step is sent.
+   * - ``LOOP_STATUS`` write with bit 1 set on the clk_reg edge that takes a
+       loop status push carrying a loss
+     - ``LOCK_LOST`` stays set (the push wins); the write is acknowledged.
+   * - A loss of lock in the clk_samp cycle in which a loop status push takes
+       its data
+     - The loss goes with the next push, at most 4,096 loop cycles later.
+   * - A loss of lock around a loop close request that rises on edge k
+     - A fall on edge k is a loss, carried by the close push; a fall on edge
+       k+1 or later is not.
+   * - A read and a clear of ``LOOP_STATUS`` in the first clk_reg cycle after
+       ``rst_reg_n``
+     - Served after the replay. The read returns 0 unless a loss arose after
+       the port became ready; the clear leaves 0.
+   * - A read and a clear of ``LOOP_STATUS`` in the first clk_reg cycle after
+       ``rst_samp_n`` or ``rst_tune_n``
+     - Served at once. The read returns the flag as it stood before the reset;
+       the clear clears it.
    * - A samp register write cut by ``rst_reg_n``
      - The clk_samp copy may hold the written value until the replay
        restores the register's reset value.

@@ -303,6 +303,60 @@ locks). A cycle with no word in the input register (``in_valid`` low, or
 masked by a close) clears ``locked`` and restarts the block, and so do a ``LOOP_CTRL`` load and
 every opening of the loop region.
 
+Loss of lock
+~~~~~~~~~~~~
+
+From release 1.1 a fall of ``locked`` that the loop itself shows is kept as a
+loss until software has seen it (``LOOP_STATUS.LOCK_LOST``). A fall is a loss
+when the loop region runs with no close request and the fall is not caused by
+a restart, a reset or a lanes close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause of the fall
+     - Loss
+     - Why
+   * - a block judged below ``LOCK_LEVEL``
+     - yes
+     - the loop no longer holds the signal
+   * - a cycle with no word while the lanes are open (an ``in_valid`` gap)
+     - yes
+     - the samples stopped and the block restarts
+   * - the clear at an opening of the loop region
+     - no
+     - the indicator held 1 from the last pass
+   * - a ``LOOP_CTRL`` load
+     - no
+     - software restarted the loop
+   * - the drain of a requested close, the replay's ``GATE_CTRL`` close
+       included
+     - no
+     - software or the replay closed the region
+   * - a lanes close (``lanes_mask`` high)
+     - no
+     - software or the replay stopped the samples
+   * - ``rst_samp_n``
+     - no
+     - the reset clears the indicator and every loss not yet pushed
+
+The word of a cycle is ``in_valid`` of the cycle before, masked by
+``lanes_mask`` of that cycle, while the loss is judged with ``lanes_mask`` of
+its own cycle. A lanes close is therefore never a loss, and an ``in_valid`` gap
+in the cycle just before the mask rises counts as the close. A loss is kept in
+the loop region (``lost_pending``) and loaded into the next loop status push,
+periodic or on a close. A loss in the cycle of a launch goes with the next
+push, so a loss reaches ``LOCK_LOST`` at most 4,096 loop cycles plus three
+clk_reg cycles after the fall. The close request rises on edge k: a fall on
+edge k is a loss and the close push carries it, a fall on edge k+1 or later is
+not. The region's clock stops only after the close push is taken, so no loss
+waits in a closed region.
+
+A loss is discarded while the register port is in reset or not yet ready
+(``reg_ready_s`` low), so software never reads a loss from before a
+``rst_reg_n``. ``rst_samp_n`` clears a loss not yet pushed (the gates are held
+open while it is asserted) and leaves ``LOCK_LOST`` as it stood.
+
 Offload
 ~~~~~~~
 

@@ -82,6 +82,11 @@ macro_mw.fakeram7_256x32 = 1.5
 figure = "bench_search_cycles"
 max = 6000
 
+# one derotated word per cycle on the sustained workload
+[[goal]]
+figure = "bench_words_per_cycle"
+min = 1.0
+
 # NCO register back to itself
 [[goal]]
 figure = "bench_loop_delay_cycles"

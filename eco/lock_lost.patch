@@ -1,0 +1,1003 @@
+diff -ruN a/rtl/doppler_tracker.v b/rtl/doppler_tracker.v
+--- a/rtl/doppler_tracker.v
++++ b/rtl/doppler_tracker.v
+@@ -88,7 +88,7 @@
+   wire         search_status_ack_raw;
+   wire         search_status_ack;
+   wire         loop_status_req;
+-  wire [80:0]  loop_status_data;
++  wire [81:0]  loop_status_data;
+   wire         loop_status_ack_raw;
+   wire         loop_status_ack;
+   wire         step_req;
+@@ -199,6 +199,7 @@
+     .cfg_data           (cfg_data),
+     .loop_clear         (loop_clear),
+     .loop_close_request (loop_close_request),
++    .lanes_mask         (lanes_mask),
+     .loop_idle          (loop_idle),
+     .loop_status_req    (loop_status_req),
+     .loop_status_data   (loop_status_data),
+diff -ruN a/rtl/lock_detector.v b/rtl/lock_detector.v
+--- a/rtl/lock_detector.v
++++ b/rtl/lock_detector.v
+@@ -8,7 +8,10 @@
+   input      [3:0]  good_count,
+   input             sum_valid,
+   input      [13:0] lock_level,
+-  output reg        locked
++  input             close_request,
++  input             lanes_mask,
++  output reg        locked,
++  output            lock_loss
+ );
+ 
+   reg  [9:0]  word_count;
+@@ -17,6 +20,7 @@
+   wire [13:0] block_votes;
+   wire        block_end;
+   wire        recent_gap;
++  wire        judged_low;
+ 
+   // Count the votes of consecutive words as their sums arrive
+   assign block_votes = vote_count + {10'd0, good_count};
+@@ -52,4 +56,11 @@
+     end
+   end
+ 
++  // A loss of lock: the indicator falls from 1 on a block judged below the
++  // level, or on a gap in the words while the lanes are open. A restart, a
++  // reset, a close request and a lanes close are not losses.
++  assign judged_low = block_end & ~recent_gap & (block_votes < lock_level);
++  assign lock_loss = locked & ~rst & ~clear & ~close_request &
++                     (word_advance ? judged_low : ~lanes_mask);
++
+ endmodule
+diff -ruN a/rtl/loop_region.v b/rtl/loop_region.v
+--- a/rtl/loop_region.v
++++ b/rtl/loop_region.v
+@@ -16,9 +16,10 @@
+   input  [31:0] cfg_data,
+   input         loop_clear,
+   input         loop_close_request,
++  input         lanes_mask,
+   output        loop_idle,
+   output        loop_status_req,
+-  output [80:0] loop_status_data,
++  output [81:0] loop_status_data,
+   input         loop_status_ack,
+   output        step_req,
+   output        step_up,
+@@ -61,6 +62,7 @@
+   wire [31:0] omega_high;
+   wire [31:0] rho;
+   wire        locked;
++  wire        lock_loss;
+   wire [15:0] step_count;
+   wire        step_busy;
+   wire        push_idle;
+@@ -161,14 +163,17 @@
+ 
+   // Lock, offload and status
+   lock_detector u_lock_detector (
+-    .clk          (clk),
+-    .rst          (rst),
+-    .clear        (restart),
+-    .word_advance (word_advance),
+-    .good_count   (good_count),
+-    .sum_valid    (sum_valid),
+-    .lock_level   (lock_level),
+-    .locked       (locked)
++    .clk           (clk),
++    .rst           (rst),
++    .clear         (restart),
++    .word_advance  (word_advance),
++    .good_count    (good_count),
++    .sum_valid     (sum_valid),
++    .lock_level    (lock_level),
++    .close_request (loop_close_request),
++    .lanes_mask    (lanes_mask),
++    .locked        (locked),
++    .lock_loss     (lock_loss)
+   );
+ 
+   offload u_offload (
+@@ -195,6 +200,7 @@
+     .omega_high    (omega_high),
+     .rho           (rho),
+     .locked        (locked),
++    .lock_loss     (lock_loss),
+     .step_count    (step_count),
+     .step_busy     (step_busy),
+     .close_request (loop_close_request),
+diff -ruN a/rtl/loop_status.v b/rtl/loop_status.v
+--- a/rtl/loop_status.v
++++ b/rtl/loop_status.v
+@@ -6,13 +6,14 @@
+   input      [31:0] omega_high,
+   input      [31:0] rho,
+   input             locked,
++  input             lock_loss,
+   input      [15:0] step_count,
+   input             step_busy,
+   input             close_request,
+   input             reg_ready,
+   input             status_ack,
+   output reg        status_req,
+-  output reg [80:0] status_data,
++  output reg [81:0] status_data,
+   output            push_idle
+ );
+ 
+@@ -24,6 +25,7 @@
+   reg  [11:0] period;
+   reg         close_seen;
+   reg         pending;
++  reg         lost_pending;
+   wire        close_rise;
+   wire        launch;
+ 
+@@ -61,6 +63,18 @@
+     end
+   end
+ 
++  // Keep each loss of lock until a push takes it; a loss in the push's own
++  // cycle waits for the next push. A peer in reset discards it.
++  always @(posedge clk) begin
++    if (rst | ~reg_ready) begin
++      lost_pending <= 1'b0;
++    end else if (lock_loss) begin
++      lost_pending <= 1'b1;
++    end else if (launch) begin
++      lost_pending <= 1'b0;
++    end
++  end
++
+   // Four-phase push handshake
+   always @(posedge clk) begin
+     if (rst | ~reg_ready) begin
+@@ -92,7 +106,7 @@
+   // Hold the status words while they are offered
+   always @(posedge clk) begin
+     if (launch) begin
+-      status_data <= {step_count, locked, rho, omega_high};
++      status_data <= {lost_pending, step_count, locked, rho, omega_high};
+     end
+   end
+ 
+diff -ruN a/rtl/reg_port.v b/rtl/reg_port.v
+--- a/rtl/reg_port.v
++++ b/rtl/reg_port.v
+@@ -23,7 +23,7 @@
+   input      [75:0] search_status_data,
+   output reg        search_status_ack,
+   input             loop_status_req,
+-  input      [80:0] loop_status_data,
++  input      [81:0] loop_status_data,
+   output reg        loop_status_ack,
+ 
+   // laser preload
+@@ -149,6 +149,7 @@
+   reg  [31:0] omega_status;
+   reg  [31:0] rho_status;
+   reg         locked;
++  reg         lock_lost;
+   reg  [15:0] offload_count;
+ 
+   // Port state
+@@ -272,7 +273,7 @@
+         read_word = rho_status;
+       end
+       16'h0098: begin
+-        read_word = {31'd0, locked};
++        read_word = {30'd0, lock_lost, locked};
+       end
+       16'h009C: begin
+         read_word = {16'd0, offload_count};
+@@ -555,4 +556,19 @@
+     end
+   end
+ 
++  // Sticky loss of lock: set by a push that carries a loss, cleared by a
++  // write of 1 to bit 1 of LOOP_STATUS. A push and a clear on one edge
++  // leave it set.
++  wire clear_lock_lost = serve_write && addr_q == 16'h0098 && wdata_q[1];
++
++  always @(posedge clk) begin
++    if (rst) begin
++      lock_lost <= 1'b0;
++    end else if (take_loop && loop_status_data[81]) begin
++      lock_lost <= 1'b1;
++    end else if (clear_lock_lost) begin
++      lock_lost <= 1'b0;
++    end
++  end
++
+ endmodule
+diff -ruN a/tb/bench_lock.svh b/tb/bench_lock.svh
+--- a/tb/bench_lock.svh
++++ b/tb/bench_lock.svh
+@@ -0,0 +1,519 @@
++// Sticky loss of lock
++
++localparam int PUSH_PERIOD = 4096;
++localparam int LOCK_WORDS = 1300;
++localparam int COUNT_RHO = 65536;
++localparam int TAKE_MARGIN = 200;
++localparam int RECOVERY_MARGIN = 1200;
++localparam logic [31:0] NEVER_LOCKS = 32'h0000_3FFF;
++
++// launch cycle of one measured loop status push
++int launch_reference = -1;
++
++// read LOOP_STATUS
++task automatic expect_loop_status(input logic [31:0] expected, input logic [31:0] mask, input string context_text);
++  register_expect(LOOP_STATUS, expected, mask, context_text);
++endtask
++
++// write LOOP_STATUS
++task automatic write_loop_status(input logic [31:0] data);
++  register_write_bounded(LOOP_STATUS, data, ACK_READ);
++endtask
++
++// drop losses not yet pushed
++// Closing the loop region pushes any loss still pending, so the clear after it starts from nothing.
++task automatic flush_lock_lost();
++  logic [2:0] gates;
++  gates = shadow[GATE_CTRL >> 2][2:0];
++  if (gates[2]) begin
++    register_write(GATE_CTRL, {29'h0, gates & ~LOOP});
++    register_write(GATE_CTRL, {29'h0, gates});
++  end
++  write_loop_status(32'h2);
++endtask
++
++// wait for a clk_samp cycle
++task automatic wait_cycle(input int cycle, input string context_text);
++  if (samp_cycle > cycle) begin
++    fail($sformatf("%s: cycle %0d was planned, the bench is already at %0d", context_text, cycle, samp_cycle));
++  end
++  wait (samp_cycle >= cycle);
++endtask
++
++// run the loop as a word counter
++// With the gains off and a matched carrier ramp, every word adds COUNT_RHO to omega nine cycles after it enters, so
++// OMEGA_STATUS counts the words that a push has seen. The constellation stays still and the detector locks.
++task automatic start_counting_loop();
++  stream_stop(LATENCY + 4);
++  register_write(OFFLOAD_CTRL, 32'h0);
++  register_write(LOOP_GAINS, 32'h0);
++  write_omega_preload(48'h0);
++  register_write(RHO_PRELOAD, COUNT_RHO);
++  register_write(LOCK_LEVEL, 32'd6144);
++  if (shadow[GATE_CTRL >> 2][2:0] != (LANES | LOOP)) begin
++    set_gates(LANES | LOOP);
++  end
++  loop_load();
++  model_active = 0;
++  phase_check = 0;
++  carrier_follows_laser = 0;
++  carrier_noise = 3.0;
++  gap_capture = -1;
++  carrier_start(0.0, COUNT_RHO * OMEGA_LSB_HZ * 1.0e9 / samp_period);
++  doppler_origin_ns = $realtime + 9.0 * samp_period;
++endtask
++
++// find the launch cycle of a push
++// A push takes omega in its launch cycle L, when every word n with n + 9 <= L has added its rate step.
++task automatic find_launch(input bit check_period, input string context_text);
++  logic [31:0] previous, value, later;
++  int start;
++  register_read(OMEGA_STATUS, previous);
++  start = samp_cycle;
++  value = previous;
++  while (value == previous || value == 32'h0) begin
++    if (samp_cycle - start > 2 * PUSH_PERIOD + 1000) begin
++      fail($sformatf("%s: OMEGA_STATUS stayed at %h for two push periods", context_text, value));
++      return;
++    end
++    register_read(OMEGA_STATUS, value);
++  end
++  launch_reference = carrier_first_capture + value + 8;
++  if (check_period) begin
++    wait_cycle(launch_reference + PUSH_PERIOD + TAKE_MARGIN, context_text);
++    register_read(OMEGA_STATUS, later);
++    check(later == value + PUSH_PERIOD, $sformatf("%s: OMEGA_STATUS counted %0d words and then %0d, not one push period more",
++                                                  context_text, value, later));
++  end
++  progress($sformatf("%s: a loop status push launched in cycle %0d after %0d words", context_text, launch_reference,
++                     value));
++endtask
++
++// next launch at or after a cycle
++function automatic int next_launch(input int earliest);
++  int periods;
++  periods = 0;
++  if (earliest > launch_reference) begin
++    periods = (earliest - launch_reference + PUSH_PERIOD - 1) / PUSH_PERIOD;
++  end
++  return launch_reference + periods * PUSH_PERIOD;
++endfunction
++
++// first launch at which the counting loop is locked
++function automatic int locked_launch();
++  int earliest;
++  earliest = samp_cycle + 100;
++  if (earliest < carrier_first_capture + LOCK_WORDS) begin
++    earliest = carrier_first_capture + LOCK_WORDS;
++  end
++  return next_launch(earliest);
++endfunction
++
++// lose lock once and let a push carry it
++// The gap falls early in a push period, so the loop locks again before the next launch.
++task automatic push_one_loss(input string context_text, output int launch);
++  int gap_launch;
++  gap_launch = locked_launch();
++  gap_capture = gap_launch + 300;
++  launch = gap_launch + PUSH_PERIOD;
++  wait_cycle(launch + TAKE_MARGIN, context_text);
++  expect_loop_status(32'h3, 32'hFFFF_FFFF, $sformatf("%s: a gap recovered within the push period", context_text));
++endtask
++
++// take edge of the push launched in a cycle
++// The request rises on clk_samp edge L + 1 and crosses a two-stage synchronizer, so the copies change on the third
++// clk_reg edge after it.
++function automatic int take_edge(input int launch);
++  real request_ns;
++  int first;
++  request_ns = samp_time_origin + launch * samp_period;
++  first = $rtoi($floor((request_ns - reg_time_origin) / REG_PERIOD)) + 2;
++  return first + 2;
++endfunction
++
++// access on a planned clk_reg edge
++// The pin register takes the request on the edge after it rises, and the port serves it on the next.
++task automatic access_on_edge(input bit write, input logic [15:0] address, input logic [31:0] data, input int edge_number,
++                              input string context_text, output logic [31:0] read_data);
++  int cycles;
++  if (reg_cycle > edge_number - 3) begin
++    fail($sformatf("%s: clk_reg edge %0d was planned, the bench is already at %0d", context_text, edge_number,
++                   reg_cycle));
++  end
++  wait (access_pending == 0 && reg_cycle == edge_number - 2);
++  #(REG_PERIOD / 4.0);
++  if (reg_ack !== 1'b0) begin
++    fail($sformatf("%s: reg_ack is %b before a planned access", context_text, reg_ack));
++  end
++  reg_write = write;
++  reg_addr = address;
++  reg_wdata = write ? data : random_word();
++  reg_req = 1;
++  port_wait_ack(address, 0, ACK_HANG, cycles);
++  check(reg_cycle == edge_number, $sformatf("%s: %s acknowledged on clk_reg edge %0d, planned %0d", context_text,
++                                            register_name(address), reg_cycle, edge_number));
++  read_data = reg_rdata;
++  port_release(write, address, read_data);
++endtask
++
++// access in the first clk_reg cycle after a reset
++task automatic access_at_release(input bit write, input logic [15:0] address, input logic [31:0] data, input int bound,
++                                 output logic [31:0] read_data, output int cycles);
++  reg_write = write;
++  reg_addr = address;
++  reg_wdata = write ? data : random_word();
++  reg_req = 1;
++  port_wait_ack(address, bound, ACK_HANG, cycles);
++  read_data = reg_rdata;
++  port_release(write, address, read_data);
++endtask
++
++// watch the next request, with or without a gap after it
++task automatic watch_request(input bit with_gap, input int offset);
++  first_drop_capture = -1;
++  request_cycle = -1;
++  gap_after_request = offset;
++  gap_request_armed = with_gap;
++  gap_armed_ns = $realtime;
++  request_watch = 1;
++endtask
++
++// losses on a counting loop
++task automatic check_lock_lost_losses();
++  logic [31:0] value;
++  int launch, seen;
++  start_counting_loop();
++  find_launch(1, "loss of lock");
++  write_loop_status(32'h2);
++
++  // lose lock for one word between two pushes
++  launch = locked_launch();
++  wait_cycle(launch + TAKE_MARGIN, "one-word gap");
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "counting loop locked");
++  gap_capture = launch + 400;
++  wait_cycle(launch + 600, "one-word gap");
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "a loss before its push");
++  seen = -1;
++  while (seen < 0 && samp_cycle < launch + PUSH_PERIOD + 400) begin
++    register_read(LOOP_STATUS, value);
++    check(value[0], "LOOP_STATUS.locked showed a fall that recovered between two pushes");
++    if (value[1]) begin
++      seen = samp_cycle;
++    end
++  end
++  check(value == 32'h3, $sformatf("a one-word gap that recovered before the next push: LOOP_STATUS %h, expected 3",
++                                  value));
++  check(seen >= launch + PUSH_PERIOD, $sformatf("LOCK_LOST rose in cycle %0d, before the push launched in cycle %0d",
++                                                seen, launch + PUSH_PERIOD));
++  write_loop_status(32'h2);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "after clearing LOCK_LOST");
++  progress($sformatf("a one-word gap at cycle %0d showed in LOCK_LOST at cycle %0d, after the next push; locked never read 0",
++                     launch + 400, seen));
++
++  // fall on each cycle around a launch
++  // A fall decided in the launch cycle misses that push and goes with the next.
++  for (int offset = -2; offset <= 1; offset++) begin
++    launch = next_launch(samp_cycle + 100);
++    gap_capture = launch + offset;
++    wait_cycle(launch + TAKE_MARGIN, "gap around a launch");
++    expect_loop_status(offset < 0 ? 32'h2 : 32'h1, 32'hFFFF_FFFF,
++                       $sformatf("gap decided %0d cycles from a launch, read after that push", offset));
++    if (offset >= 0) begin
++      wait_cycle(launch + PUSH_PERIOD + TAKE_MARGIN, "gap around a launch");
++      expect_loop_status(32'h3, 32'hFFFF_FFFF,
++                         $sformatf("gap decided %0d cycles from a launch, read after the next push", offset));
++    end
++    write_loop_status(32'h2);
++  end
++  progress("gaps decided two and one cycles before a launch went with that push, in and after it with the next");
++
++  // judge one block below the level
++  launch = next_launch(samp_cycle + 100);
++  wait_cycle(launch + TAKE_MARGIN, "block judged low");
++  register_write(LOCK_LEVEL, NEVER_LOCKS);
++  samp_wait(1100);
++  register_write(LOCK_LEVEL, 32'd6144);
++  wait_cycle(launch + PUSH_PERIOD + TAKE_MARGIN, "block judged low");
++  expect_loop_status(32'h3, 32'hFFFF_FFFF, "a block judged below LOCK_LEVEL, then locked again");
++  write_loop_status(32'h2);
++  stream_stop(LATENCY + 4);
++  progress("a block judged below LOCK_LEVEL while locked set LOCK_LOST");
++endtask
++
++// LOOP_STATUS writes
++task automatic check_lock_lost_writes();
++  logic [15:0] addresses [$];
++  logic [15:0] neighbours [$];
++  logic [31:0] snapshot [$];
++  logic [31:0] value;
++  int launch;
++  addresses = '{ID, STATUS, GATE_CTRL, LOOP_GAINS, OMEGA_PRELOAD_LO, OMEGA_PRELOAD_HI, RHO_PRELOAD, SEARCH_WINDOW,
++                PEAK_THRESHOLD, LOCK_LEVEL, OFFLOAD_THRESHOLD, OFFLOAD_INTERVAL, OFFLOAD_CTRL, TWIDDLE_ADDR,
++                LASER_PRELOAD, PEAK_BIN, PEAK_MAG, SEARCH_CYCLES, SEARCH_COUNT, OMEGA_STATUS, RHO_STATUS,
++                OFFLOAD_COUNT};
++  start_counting_loop();
++  find_launch(1, "LOOP_STATUS writes");
++  write_loop_status(32'h2);
++  push_one_loss("LOOP_STATUS writes", launch);
++
++  // write without bit 1
++  write_loop_status(32'h0);
++  expect_loop_status(32'h3, 32'hFFFF_FFFF, "after writing 0 to LOOP_STATUS");
++  write_loop_status(32'hFFFF_FFFD);
++  expect_loop_status(32'h3, 32'hFFFF_FFFF, "after writing FFFFFFFD to LOOP_STATUS");
++
++  // write bit 1 one address bit away
++  foreach (addresses[i]) begin
++    register_read(addresses[i], value);
++    snapshot.push_back(value);
++  end
++  for (int bit_index = 2; bit_index < 16; bit_index++) begin
++    neighbours.push_back(LOOP_STATUS ^ 16'(1 << bit_index));
++  end
++  foreach (neighbours[i]) begin
++    register_write(neighbours[i], 32'h2);
++  end
++  expect_loop_status(32'h3, 32'hFFFF_FFFF, "after writing 2 one address bit away from LOOP_STATUS");
++  foreach (addresses[i]) begin
++    register_expect(addresses[i], register_kind(addresses[i]) == KIND_SAMP_RW ? shadow[addresses[i] >> 2] : snapshot[i],
++                    32'hFFFF_FFFF, "after writes of 2 one address bit away from LOOP_STATUS");
++  end
++  register_write(RHO_PRELOAD, COUNT_RHO);
++  check(launch + PUSH_PERIOD > samp_cycle, "the register comparison straddled a loop status push");
++
++  // clear with bit 1
++  write_loop_status(32'h2);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "after writing 2 to LOOP_STATUS");
++  push_one_loss("LOOP_STATUS writes", launch);
++  write_loop_status(32'hFFFF_FFFF);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "after writing FFFFFFFF to LOOP_STATUS");
++  progress("LOOP_STATUS: writes without bit 1 and writes elsewhere kept LOCK_LOST, bit 1 cleared it, LOCKED unchanged");
++
++  check_clear_on_take();
++endtask
++
++// meet a push with a clear
++// Two reads find the edge on which the copies change, then clears land one edge before it, on it and after it.
++task automatic check_clear_on_take();
++  logic [31:0] value, final_value;
++  int launch, take, first_new;
++  string context_text;
++  first_new = 1;
++  for (int probe = 0; probe < 5; probe++) begin
++    launch = next_launch(samp_cycle + 2100);
++    gap_capture = launch - 2000;
++    take = take_edge(launch);
++    wait_cycle(launch - 100, "clear on a push");
++    case (probe)
++      0: begin
++        context_text = "read on the third clk_reg edge after the push request";
++        access_on_edge(0, LOOP_STATUS, 32'h0, take, context_text, value);
++        check(value == 32'h1 || value == 32'h3, $sformatf("%s: LOOP_STATUS %h", context_text, value));
++        first_new = value[1] ? 0 : 1;
++      end
++      1: begin
++        context_text = "read on the fourth clk_reg edge after the push request";
++        access_on_edge(0, LOOP_STATUS, 32'h0, take + 1, context_text, value);
++        check(value == 32'h3, $sformatf("%s: LOOP_STATUS %h, the push was not taken", context_text, value));
++      end
++      default: begin
++        context_text = $sformatf("clear %0d clk_reg edges from the edge that takes a push with a loss", probe - 3);
++        access_on_edge(1, LOOP_STATUS, 32'h2, take + first_new + probe - 4, context_text, value);
++      end
++    endcase
++    wait_cycle(launch + TAKE_MARGIN, "clear on a push");
++    register_read(LOOP_STATUS, final_value);
++    if (probe >= 2) begin
++      check(final_value == (probe == 4 ? 32'h1 : 32'h3), $sformatf("%s: LOOP_STATUS %h after the push", context_text,
++                                                                  final_value));
++    end
++    write_loop_status(32'h2);
++  end
++  stream_stop(LATENCY + 4);
++  progress($sformatf("a clear on the edge that took a push with a loss left LOCK_LOST set; the push was taken %0d edges after its request",
++                     first_new + 2));
++endtask
++
++// LOCK_LOST across loads, openings and closes
++// The loop runs open at 0 Hz, so its phase stays put while a region is closed and it locks one block after each
++// opening.
++task automatic check_lock_lost_closes();
++  int drop_offset, offset;
++  int loop_offsets [0:5];
++  stream_stop(LATENCY + 4);
++  carrier_follows_laser = 0;
++  register_write(OFFLOAD_CTRL, 32'h0);
++  register_write(LOOP_GAINS, 32'h0);
++  write_omega_preload(48'h0);
++  register_write(RHO_PRELOAD, 32'h0);
++  register_write(LOCK_LEVEL, 32'd6144);
++  set_gates(LANES | LOOP);
++  loop_load();
++  model_active = 0;
++  carrier_start(0.0, 0.0);
++  samp_wait(LOCK_WORDS);
++  flush_lock_lost();
++  samp_wait(LOCK_WORDS);
++
++  // load the locked loop
++  register_write(LOOP_CTRL, 32'h1);
++  samp_wait(LOCK_WORDS);
++  set_gates(LANES);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "LOOP_CTRL load of a locked loop, then a close");
++
++  // open a region that closed locked
++  set_gates(LANES | LOOP);
++  samp_wait(LOCK_WORDS);
++  set_gates(LANES);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "opening of a loop region that closed locked, then a close");
++  progress("a LOOP_CTRL load, an opening and a close of a locked loop left LOCK_LOST clear");
++
++  // close the lanes under a locked loop
++  set_gates(LANES | LOOP);
++  samp_wait(LOCK_WORDS);
++  watch_request(0, 0);
++  set_gates(LOOP);
++  drop_offset = first_drop_capture - request_cycle;
++  check(first_drop_capture >= 0 && drop_offset > 4 && drop_offset < 100,
++        $sformatf("lanes close: first word dropped %0d cycles after the request", drop_offset));
++  set_gates(GATES_NONE);
++  expect_loop_status(32'h0, 32'hFFFF_FFFF, "lanes closed under a locked loop");
++  progress($sformatf("lanes close under a locked loop: no loss, first word dropped %0d cycles after the request",
++                     drop_offset));
++
++  // sweep a gap across the lanes close
++  // The word in the cycle before the mask rises is the last one taken, and its gap counts as the close.
++  for (offset = drop_offset - 3; offset <= drop_offset; offset++) begin
++    set_gates(LANES | LOOP);
++    samp_wait(LOCK_WORDS);
++    watch_request(1, offset);
++    set_gates(LOOP);
++    if (offset < drop_offset) begin
++      check(first_drop_capture - request_cycle == drop_offset, $sformatf("lanes close: first word dropped %0d cycles after the request, earlier %0d",
++                                                                         first_drop_capture - request_cycle, drop_offset));
++    end
++    set_gates(GATES_NONE);
++    expect_loop_status({30'h0, offset <= drop_offset - 2, 1'b0}, 32'hFFFF_FFFF,
++                       $sformatf("gap %0d cycles before the first dropped word of a lanes close", drop_offset - offset));
++    write_loop_status(32'h2);
++  end
++  progress("gaps in the words before a lanes close: a loss up to the second last word taken, none in the last");
++
++  // sweep a gap across a loop close
++  // A close request of the loop rises on the edge on which a lanes close would mask its first word.
++  loop_offsets = '{-3, -2, -1, 0, 5, 15};
++  foreach (loop_offsets[i]) begin
++    set_gates(LANES | LOOP);
++    samp_wait(LOCK_WORDS);
++    watch_request(1, drop_offset + loop_offsets[i]);
++    set_gates(LANES);
++    expect_loop_status({30'h0, loop_offsets[i] <= -2, 1'b0}, 32'hFFFF_FFFE,
++                       $sformatf("gap %0d cycles from the close request of the loop region", loop_offsets[i] + 1));
++    write_loop_status(32'h2);
++  end
++  progress("gaps around a loop close: a loss up to the cycle before the close request, none from it on");
++
++  // close lanes and loop together
++  set_gates(LANES | LOOP);
++  samp_wait(LOCK_WORDS);
++  set_gates(GATES_NONE);
++  expect_loop_status(32'h0, 32'hFFFF_FFFE, "lanes and loop closed together under a locked loop");
++  stream_stop(LATENCY + 4);
++  progress("closing lanes and loop together left LOCK_LOST clear");
++endtask
++
++// LOCK_LOST across resets
++task automatic check_lock_lost_resets();
++  logic [31:0] value;
++  int launch, cycles, release_cycle;
++  start_counting_loop();
++  find_launch(0, "resets");
++  write_loop_status(32'h2);
++  push_one_loss("before the clk_tune resets", launch);
++
++  // access in the first cycle after a clk_tune reset
++  align_to_reg();
++  pulse_resets(0, 0, 1, RESET_MINIMUM_NS + random_below(40));
++  access_at_release(0, LOOP_STATUS, 32'h0, ACK_READ, value, cycles);
++  check(value == 32'h3, $sformatf("read in the first cycle after a clk_tune reset: LOOP_STATUS %h, expected 3", value));
++  align_to_reg();
++  pulse_resets(0, 0, 1, RESET_MINIMUM_NS + random_below(40));
++  access_at_release(1, LOOP_STATUS, 32'h2, ACK_READ, value, cycles);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "clear in the first cycle after a clk_tune reset");
++  progress("clk_tune resets: LOCK_LOST kept, then read and cleared in the first clk_reg cycle after each");
++
++  // reset clk_samp with a loss pending
++  // The stream stops once the reset has taken effect, so the cleared loop cannot lock and lose lock again.
++  push_one_loss("before a clk_samp reset", launch);
++  gap_capture = launch + 300;
++  wait_cycle(launch + 600, "clk_samp reset");
++  align_to_reg();
++  fork
++    pulse_resets(1, 0, 0, RESET_MINIMUM_NS + random_below(40));
++    begin
++      #(10.0);
++      stream_source = SOURCE_IDLE;
++    end
++  join
++  release_cycle = samp_cycle;
++  access_at_release(0, LOOP_STATUS, 32'h0, ACK_READ, value, cycles);
++  check(value == 32'h3, $sformatf("read in the first cycle after a clk_samp reset: LOOP_STATUS %h, the held copy is 3",
++                                  value));
++  wait_ready(4000.0, "clk_samp reset with a loss pending");
++  drops_allowed = 0;
++  write_loop_status(32'h2);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "cleared after a clk_samp reset");
++  wait_cycle(release_cycle + PUSH_PERIOD + 600, "clk_samp reset");
++  expect_loop_status(32'h0, 32'hFFFF_FFFF, "first push after a clk_samp reset that cut a pending loss");
++  progress("clk_samp reset: LOCK_LOST kept and read in the first cycle, the pending loss dropped");
++
++  // clear in the first cycle after a clk_samp reset
++  start_counting_loop();
++  find_launch(0, "after a clk_samp reset");
++  push_one_loss("before a second clk_samp reset", launch);
++  align_to_reg();
++  fork
++    pulse_resets(1, 0, 0, RESET_MINIMUM_NS + random_below(40));
++    begin
++      #(10.0);
++      stream_source = SOURCE_IDLE;
++    end
++  join
++  access_at_release(1, LOOP_STATUS, 32'h2, ACK_READ, value, cycles);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "clear in the first cycle after a clk_samp reset");
++  wait_ready(4000.0, "second clk_samp reset");
++  drops_allowed = 0;
++  progress("clk_samp reset: a clear in the first cycle was served at once");
++
++  // reset clk_reg with a loss pending
++  // The replay closes the locked loop, and that close must not report a loss either.
++  start_counting_loop();
++  find_launch(0, "before a clk_reg reset");
++  push_one_loss("before a clk_reg reset", launch);
++  gap_capture = launch + 300;
++  wait_cycle(launch + 600, "clk_reg reset");
++  align_to_reg();
++  drops_allowed = 1;
++  pulse_resets(0, 1, 0, RESET_MINIMUM_NS + random_below(40));
++  access_at_release(0, LOOP_STATUS, 32'h0, ACK_READ_REPLAY + 16, value, cycles);
++  check(value[31:1] == 31'h0, $sformatf("read in the first cycle after a clk_reg reset: LOOP_STATUS %h, LOCK_LOST set",
++                                        value));
++  wait_ready(4000.0, "clk_reg reset with a loss pending");
++  drops_allowed = 0;
++  progress($sformatf("clk_reg reset: the read in the first cycle waited %0d cycles for the replay and found LOCK_LOST clear",
++                     cycles));
++
++  // clear in the first cycle after a clk_reg reset
++  start_counting_loop();
++  find_launch(0, "after a clk_reg reset");
++  push_one_loss("before a second clk_reg reset", launch);
++  align_to_reg();
++  drops_allowed = 1;
++  pulse_resets(0, 1, 0, RESET_MINIMUM_NS + random_below(40));
++  access_at_release(1, LOOP_STATUS, 32'h2, ACK_AFTER_RESET, value, cycles);
++  expect_loop_status(32'h0, 32'hFFFF_FFFE, "clear in the first cycle after a clk_reg reset");
++  wait_ready(4000.0, "second clk_reg reset");
++  drops_allowed = 0;
++  stream_stop(LATENCY + 4);
++  progress("clk_reg reset: a clear in the first cycle was served after the replay and changed nothing");
++endtask
+diff -ruN a/tb/bench_port.svh b/tb/bench_port.svh
+--- a/tb/bench_port.svh
++++ b/tb/bench_port.svh
+@@ -143,7 +143,7 @@
+       return ACK_SAMP;
+     end
+     KIND_TUNE_RW: return ACK_LASER;
+-    KIND_STATUS: return ACK_SAMP;
++    KIND_STATUS: return address == LOOP_STATUS ? ACK_READ : ACK_SAMP;
+     default: return ACK_READ;
+   endcase
+ endfunction
+@@ -331,6 +331,20 @@
+   end
+ endtask
+ 
++// count clk_reg edges
++int  reg_cycle = 0;
++real reg_time_origin = 0.0;
++
++initial begin
++  forever begin
++    @(posedge clk_reg);
++    reg_cycle++;
++    if (reg_cycle == 1) begin
++      reg_time_origin = $realtime;
++    end
++  end
++end
++
+ // watch the handshake
+ // The monitor samples ahead of the access tasks, which drop reg_req as soon as they see reg_ack.
+ int reg_reset_edges = 0;
+diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
+--- a/tb/bench_stream.svh
++++ b/tb/bench_stream.svh
+@@ -43,6 +43,16 @@
+ bit           case_compare = 1;
+ int           words_in = 0;
+ int           words_out = 0;
++real          samp_time_origin = 0.0;
++
++// single gaps in the carrier, by capture edge or after the next request
++int           gap_capture = -1;
++int           gap_after_request = 0;
++bit           gap_request_armed = 0;
++bit           request_watch = 0;
++real          gap_armed_ns = 0.0;
++int           request_cycle = -1;
++int           first_drop_capture = -1;
+ 
+ // output checks
+ bit  outputs_armed = 0;
+@@ -78,6 +88,7 @@
+ int    carrier_words = 0;
+ int    carrier_step_word = -1;
+ real   carrier_step_radians = 0.0;
++int    carrier_first_capture = -1;
+ 
+ // loop delay probe
+ int  probe_pass = -1;
+@@ -154,6 +165,9 @@
+     if (probe_pass >= 0 && carrier_words < PROBE_WORDS) begin
+       probe_index = carrier_words;
+     end
++    if (carrier_words == 0) begin
++      carrier_first_capture = samp_cycle + 1;
++    end
+     carrier_words++;
+   end
+   carrier_phase = carrier_phase + 8.0 * step;
+@@ -272,6 +286,9 @@
+   end else if (observed_valid && !expected_valid) begin
+     fail("out_valid is high with no input word six cycles earlier (stale or misplaced word)");
+   end
++  if (expected_valid && !observed_valid && first_drop_capture < 0) begin
++    first_drop_capture = samp_cycle - LATENCY;
++  end
+   accepted = drops_allowed ? (observed_valid && expected_valid) : expected_valid;
+   if (!drops_allowed && expected_valid && !observed_valid) begin
+     fail("a word was lost: out_valid is low six cycles after its in_valid");
+@@ -316,7 +333,16 @@
+   logic [15:0] symbols;
+   bit phased;
+   int case_index, probe_index;
++  fade_t saved_fade;
+   index = (samp_cycle + 1) % RING;
++  if (request_watch && last_request_ns > gap_armed_ns) begin
++    request_cycle = $rtoi($floor((last_request_ns - samp_time_origin) / samp_period)) + 1;
++    request_watch = 0;
++    if (gap_request_armed) begin
++      gap_capture = request_cycle + gap_after_request;
++      gap_request_armed = 0;
++    end
++  end
+   valid = 0;
+   data = '0;
+   symbols = '0;
+@@ -338,7 +364,14 @@
+       end
+     end
+     SOURCE_CARRIER: begin
+-      carrier_next(valid, data, symbols, phased, probe_index);
++      if (samp_cycle + 1 == gap_capture) begin
++        saved_fade = carrier_fade;
++        carrier_fade = FADE_STOP;
++        carrier_next(valid, data, symbols, phased, probe_index);
++        carrier_fade = saved_fade;
++      end else begin
++        carrier_next(valid, data, symbols, phased, probe_index);
++      end
+     end
+     SOURCE_RANDOM: begin
+       valid = random_below(100) < random_density;
+@@ -378,6 +411,9 @@
+   forever begin
+     @(posedge clk_samp);
+     samp_cycle++;
++    if (samp_cycle == 1) begin
++      samp_time_origin = $realtime;
++    end
+     samp_reset_edges = (rst_samp_n === 1'b0) ? samp_reset_edges + 1 : 0;
+     #(samp_period / 4.0);
+     check_output();
+diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
+--- a/tb/bench_tests.svh
++++ b/tb/bench_tests.svh
+@@ -178,11 +178,18 @@
+   set_gates(LANES | LOOP);
+   wait_lock(20000.0, "workload");
+ 
++  // clear losses of the pull-in once they are pushed
++  samp_wait(4096 + 200);
++  register_read(LOOP_STATUS, value);
++  write_loop_status(32'h2);
++  progress($sformatf("LOOP_STATUS %h after the pull-in, LOCK_LOST cleared", value));
++
+   // track through offload steps
+   while ($realtime - start_ns < SUSTAINED_NS) begin
+     samp_wait(2000);
+     register_read(LOOP_STATUS, value);
+     check(value[0], "LOOP_STATUS.locked fell during the sustained workload");
++    check(!value[1], "LOOP_STATUS.LOCK_LOST rose during the sustained workload");
+     register_read(OMEGA_STATUS, omega_status);
+   end
+   $display("FIGURE sustained_end_ns %0.1f", $realtime);
+@@ -201,6 +208,7 @@
+   phase_check = 0;
+   set_gates(GATES_NONE);
+   stream_stop(LATENCY + 4);
++  expect_loop_status(32'h0, 32'hFFFF_FFFE, "a locked pass closed by GATE_CTRL");
+   repeat (4) @(posedge clk_tune);
+   register_read(OFFLOAD_COUNT, offload_count);
+   check(offload_count[15:0] == laser_steps, $sformatf("OFFLOAD_COUNT %0d, %0d steps seen on laser_offset",
+@@ -319,6 +327,8 @@
+   register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "clk_samp in reset");
+   register_write(TWIDDLE_ADDR, 32'h10);
+   laser_preload(20'h12345, -1);
++  write_loop_status(32'h2);
++  register_expect_bounded(LOOP_STATUS, 32'h0, 32'hFFFF_FFFF, ACK_READ, "clk_samp in reset");
+   #(200.0);
+   rst_samp_n = 1;
+   wait_ready(4000.0, "after a clk_samp reset");
+@@ -348,6 +358,9 @@
+   register_write(LOCK_LEVEL, 32'd5000);
+   tune_clock_running = 1;
+   progress("reads and clk_samp writes are served with clk_tune stopped");
++
++  // write LOOP_STATUS
++  check_lock_lost_writes();
+ endtask
+ 
+ // check LOCK_LEVEL at its boundary
+@@ -382,6 +395,7 @@
+   for (int level = votes; level <= votes + 1; level++) begin
+     register_write(LOCK_LEVEL, level);
+     loop_load();
++    flush_lock_lost();
+     case_length = 3072;
+     case_position = 0;
+     case_gaps = 0;
+@@ -392,6 +406,7 @@
+     register_read(LOOP_STATUS, value);
+     check(value[0] == (level <= votes), $sformatf("LOCK_LEVEL %0d with %0d good votes a block: locked %0d", level, votes,
+                                                   value[0]));
++    check(!value[1], $sformatf("LOCK_LEVEL %0d with %0d good votes a block: LOCK_LOST set", level, votes));
+     wait (stream_source == SOURCE_IDLE);
+     stream_stop(LATENCY + 4);
+     set_gates(LANES | LOOP);
+@@ -458,6 +473,9 @@
+   // check every gain shift bit
+   check_gain_shifts();
+ 
++  // lose lock on a counting loop
++  check_lock_lost_losses();
++
+   // send a lone word
+   stream_stop(LATENCY + 4);
+   loop_load();
+@@ -719,6 +737,9 @@
+   register_write(OFFLOAD_CTRL, 32'd0);
+   set_gates(GATES_ALL);
+   progress("configuration written to each closed region was acknowledged and took effect");
++
++  // close a locked loop
++  check_lock_lost_closes();
+ endtask
+ 
+ // boot
+@@ -1046,6 +1067,9 @@
+   progress($sformatf("clk_samp resets across a search status push: %0d pushes arrived whole, %0d were dropped", delivered,
+                      dropped));
+   progress("every search after those resets reported its own status once, and the count went on after the last");
++
++  // reset around a loss of lock
++  check_lock_lost_resets();
+ endtask
+ 
+ // read the search status copies
+@@ -1374,6 +1398,8 @@
+   laser_delay_ns = 100.0;
+   wait_lock(20000.0, "before the fades");
+   phase_check = 0;
++  write_loop_status(32'h2);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "before the fades");
+   carrier_fade = FADE_STOP;
+   samp_wait(100);
+   laser_forbidden_reason = "while the samples were stopped";
+@@ -1381,8 +1407,11 @@
+   samp_wait(9000);
+   laser_steps_forbidden = 0;
+   register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples stopped");
++  expect_loop_status(32'h2, 32'hFFFF_FFFF, "samples stopped while locked");
++  write_loop_status(32'h2);
+   carrier_fade = FADE_NONE;
+   wait_lock(20000.0, "after samples stopped");
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "samples resumed and locked");
+   phase_check = 0;
+   carrier_fade = FADE_NOISE;
+   samp_wait(1024 + 200);
+@@ -1391,8 +1420,12 @@
+   samp_wait(9000);
+   laser_steps_forbidden = 0;
+   register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples turned to noise");
++  expect_loop_status(32'h2, 32'hFFFF_FFFF, "samples turned to noise while locked");
++  write_loop_status(32'h2);
+   carrier_fade = FADE_NONE;
+   wait_lock(20000.0, "after noise");
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "samples clean again and locked");
++  progress("fades: stopped and noisy samples each set LOCK_LOST once, the recovery did not");
+   wait_steps(laser_steps + 1, 2 * 4096 + 500, "after the fades");
+   phase_check = 0;
+   progress("fades: no offload step while samples were stopped or noise, steps resumed after");
+diff -ruN a/tb/doppler_tracker_tb.sv b/tb/doppler_tracker_tb.sv
+--- a/tb/doppler_tracker_tb.sv
++++ b/tb/doppler_tracker_tb.sv
+@@ -75,6 +75,7 @@
+   `include "tb/bench_laser.svh"
+   `include "tb/bench_cases.svh"
+   `include "tb/bench_flows.svh"
++  `include "tb/bench_lock.svh"
+   `include "tb/bench_tests.svh"
+ 
+   // read options, start clocks
