@@ -265,9 +265,11 @@ check_views_bad: $(DB)/final.spef
 	  echo "views: the check passed the broken views"; exit 1; fi
 	grep -E "^FAIL (pin sides|model FF clocks)" $(LOGS)/check_views_bad.log
 
-# Full sign-off: a clean clone of HEAD built to GDS and views, the sign-off command and the project's own scripts.
+# Full sign-off: a clean clone of HEAD built to GDS and views, release 1.0 and the 1.1 ECO on it,
+# the sign-off command on both and the project's own scripts on both layouts.
 # The lock is compared in this checkout, since the clone has no locked copy beside it.
-# SIGNOFF_FLAGS=--release gives the release bars.
+# Sign-off runs beside the builds; make itself runs one target at a time in the clone, so that no two
+# makes share its stage stamps. SIGNOFF_FLAGS=--release gives the release bars.
 CLEAN := $(BUILD)/clean
 SIGNOFF_FLAGS ?=
 
@@ -275,15 +277,24 @@ signoff:
 	rm -rf $(CLEAN) && git clone -q $(CURDIR) $(CLEAN)
 	$(MAKE) -C $(CLEAN) final views
 	@status=0; \
-	signoff run signoff/doppler_tracker.toml --only lock --out $(BUILD)/signoff-lock || status=1; \
+	for config in doppler_tracker doppler_tracker_eco; do \
+	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff-lock-$$config || status=1; \
+	done; \
 	cd $(CLEAN); \
-	signoff run signoff/doppler_tracker.toml $(SIGNOFF_FLAGS) --out build/flow/signoff-full || status=1; \
+	signoff run signoff/doppler_tracker.toml $(SIGNOFF_FLAGS) --out build/flow/signoff-full > build/flow/signoff-full.log 2>&1 & \
+	full=$$!; \
+	$(MAKE) eco_final eco_views || status=1; \
+	wait $$full || status=1; tail -n 40 build/flow/signoff-full.log; \
+	(cd $(ECO_SRC) && signoff run signoff/doppler_tracker_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco) > build/flow/signoff-eco.log 2>&1 & \
+	eco=$$!; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) check check_chain_order_bad final_shares hold_buffers path_reports || status=1; \
 	scripts/scan_shift.sh $(DB)/final.odb || status=1; \
 	scripts/power_ratio.sh $(DB)/final.odb $(DB)/final.spef || status=1; \
 	$(MAKE) check_views check_views_bad || status=1; \
-	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), in $(CLEAN)"; \
+	$(MAKE) eco_scripts || status=1; \
+	wait $$eco || status=1; tail -n 40 build/flow/signoff-eco.log; \
+	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), 1.0 and 1.1, in $(CLEAN)"; \
 	exit $$status
 
 # Release 1.1: the sticky loss-of-lock flag, as a functional ECO on the routed 1.0 database.

@@ -41,6 +41,11 @@ foreach inst [$block getInsts] {
 }
 note "removed $fill_count fill cells, put back after the ECO"
 
+# The database escapes brackets in cell names
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Find the net that a reference of the patch names.
 # A 1.0 cell is found by name and pin; a name that the flow changed is an error, never a guess.
 proc eco_net {reference} {
@@ -48,7 +53,7 @@ proc eco_net {reference} {
   switch -- $kind {
     old {
       lassign $reference _ cell pin
-      set inst [$::block findInst $cell]
+      set inst [$::block findInst [db_name $cell]]
       if {$inst eq "NULL"} {
         error "eco: the 1.0 database has no cell $cell"
       }
@@ -62,7 +67,7 @@ proc eco_net {reference} {
       return [[$::block findBTerm [lindex $reference 1]] getNet]
     }
     new {
-      set name [lindex $reference 1]
+      set name [db_name [lindex $reference 1]]
       set net [$::block findNet $name]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
@@ -78,9 +83,9 @@ proc eco_net {reference} {
 # Name each new cell: registers keep their RTL names, gates get the eco11 prefix in their unit
 proc eco_name {cell} {
   if {[regexp {^(.*)/(_\d+_)$} $cell -> unit local]} {
-    return "$unit/eco11$local"
+    return [db_name "$unit/eco11$local"]
   }
-  return $cell
+  return [db_name $cell]
 }
 
 # Add the new cells
@@ -114,7 +119,7 @@ note "added [llength $added] cells, [dict size $new_flops] of them flops"
 set lost_loads {}
 foreach entry $eco_reconnect {
   lassign $entry cell pin reference
-  set iterm [[$block findInst $cell] findITerm $pin]
+  set iterm [[$block findInst [db_name $cell]] findITerm $pin]
   set old_net [$iterm getNet]
   $iterm disconnect
   $iterm connect [eco_net $reference]
@@ -139,7 +144,7 @@ proc has_loads {net} {
 }
 set candidates [dict create]
 foreach cell $eco_candidates {
-  dict set candidates $cell 1
+  dict set candidates [db_name $cell] 1
 }
 set removed {}
 set work $lost_loads
@@ -254,7 +259,7 @@ foreach entry $eco_clocks {
   lassign [$inst getLocation] x y
   set best ""
   foreach sibling $siblings {
-    set other [$block findInst $sibling]
+    set other [$block findInst [db_name $sibling]]
     if {$other eq "NULL"} {
       continue
     }
@@ -307,6 +312,9 @@ foreach inst $added {
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[dict exists $start_place $name] && [dict get $start_place $name] ne [$inst getLocation]} {
     incr moved
     note "moved 1.0 cell $name"

@@ -384,7 +384,10 @@ def main():
         return "eco_" + re.sub(r"[^\w\[\]]", "_", new.net_names.get(net, f"net{net}"))
 
     def reference(old_net):
+        # Look through synthesized buffers, which the flow's repair may have taken out
         driver = old.drivers[old_net]
+        while driver[0] != "port" and old.cells[driver[0]][0].startswith("BUF"):
+            driver = old.drivers[old.cells[driver[0]][1]["A"]]
         if driver[0] == "port":
             return ("port", driver[1])
         return ("old", driver[0], driver[1])

@@ -28,12 +28,26 @@ built = "build/eco/views/doppler_tracker_FF.lib"
 start = "build/start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "*eco11_*",
-  "u_loop/u_loop_status/lost_pending$_SDFFE_PP0P_",
-  "u_loop/u_loop_status/status_data[81]$_DFFE_PP_",
-  "u_reg_port/lock_lost$_SDFFE_PN0P_",
+  "u_loop.u_loop_status.lost_pending$_SDFFE_PP0P_",
+  "u_loop.u_loop_status.status_data[81]$_DFFE_PP_",
+  "u_reg_port.lock_lost$_SDFFE_PN0P_",
+  "u_reg_port._4964_",
+  "u_reg_port._4965_",
+  "u_reg_port._4966_",
+  "u_reg_port._4967_",
+  "u_reg_port._4968_",
+  "u_reg_port._4969_",
+  "u_reg_port._4970_",
+  "u_reg_port._4971_",
+  "u_reg_port._4972_",
+  "u_reg_port._4973_",
+  "u_reg_port._4974_",
+  "u_reg_port._4975_",
+  "u_reg_port._4976_",
+  "u_reg_port._4977_",
+  "u_reg_port._4978_",
 ]
-reason = "the cells that the ECO adds (gates named eco11, repair buffers eco11_repair, and the three new flops) and the 1.0 cells of the reg_rdata[1] read cone that drive nothing once its new cone is in"
+reason = "the three flops that the ECO adds are new clock-tree sinks; the 15 cells of the 1.0 read cone of reg_rdata[1] drive nothing once its new cone is in, and the ECO removes them"
 
 # Bounds from the ECO plan, set before the ECO run
 [[goal]]
