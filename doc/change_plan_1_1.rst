@@ -140,7 +140,8 @@ Where the flag lives
      - ``reg_port``
      - by a push taken with bit 81 set
      - by a write of 1 to bit 1 of 0x0098, unless a push with bit 81 set is
-       taken on the same edge; by ``rst_reg_n``
+       taken on the same edge; by ``rst_reg_n``. A push taken while the
+       configuration replay runs sets nothing.
 
 ``lock_loss`` of the lock detector is a combinational output; ``lanes_mask``
 and ``loop_close_request`` come from the ungated gate control leaf, ``rst``,
@@ -189,16 +190,18 @@ Resets
   a loss from before its reset. A loss between the release of ``rst_reg_n`` and
   the rise of ``reg_ready_s`` at clk_samp (three clk_reg edges of the
   synchronizer, the ready register and two clk_samp edges, about 22 ns) is
-  discarded too. A real loss after that, before the replay's ``GATE_CTRL``
-  closes the loop, is reported.
+  discarded too. The replay then rewrites ``LOCK_LEVEL``, the gains and the
+  rest before it closes the loop with ``GATE_CTRL``, and the loop runs
+  meanwhile, so a block can be judged low under the restored level. A push
+  that the register port takes while the replay runs therefore sets nothing:
+  its loss comes from the configuration being restored.
 * ``rst_samp_n`` alone: the clk_reg copy is left as the other copies are left.
   The gates are held open while the reset is asserted, so ``lost_pending`` is
   cleared by the synchronized reset and a loss that was not yet pushed is
   dropped; the reset itself is visible in ``STATUS``. A push in flight when the
-  reset arrives is taken or dropped, as for the other status words. While the
-  replay rewrites the loop's registers after the reset the loop runs, and a
-  lock gained and lost in that time is reported; software clears
-  ``LOCK_LOST`` once ``STATUS.replay_busy`` is low.
+  reset arrives is taken or dropped, as for the other status words. Losses
+  pushed while the replay runs set nothing, as after ``rst_reg_n``; once the
+  replay has ended, the regions run as ``GATE_CTRL`` says and losses count.
 * ``rst_tune_n``: no effect on the flag.
 
 Requests that meet
@@ -222,8 +225,9 @@ Requests that meet
      - no loss; a fall one cycle earlier is a loss and the close push carries it
      - ``test=gating``
    * - a read and a clear in the first clk_reg cycle after ``rst_reg_n``
-     - served after the replay; the read returns 0 unless a loss arose after
-       ``reg_ready_s`` rose, and the clear leaves 0
+     - served after the replay; the read returns 0 (the replay closes the
+       loop, and pushes taken during the replay set nothing), and the clear
+       leaves 0
      - ``test=resets``
    * - a read and a clear in the first clk_reg cycle after ``rst_samp_n``
      - served at once (reg register); the read returns the held flag, the clear

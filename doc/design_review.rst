@@ -343,3 +343,16 @@ states it and says why the case cannot occur.
      - low
      - The term is ``lock_loss``; the register is ``lock_lost``.
      - review of the patch
+   * - 37
+     - Found by the bench while the 1.1 tests were written: after
+       ``rst_reg_n`` the replay restores ``LOCK_LEVEL`` (6,144) and the gains
+       before its ``GATE_CTRL`` close, with the loop running. A block of
+       5,774 good votes was judged low under the restored level and the
+       replay's close push carried the loss, so the first read after the
+       replay returned 2 for one of 14 reset positions.
+     - medium
+     - A push that the register port takes while the replay runs sets no
+       loss (``reg_port``: the set needs ``replay_pending`` low). The plan,
+       the specification and the interface state it.
+     - ``test=resets`` (locked under a low level, reset swept across a
+       push period)

@@ -286,13 +286,18 @@ Use it as follows:
 #. Read ``LOOP_STATUS`` as often as the pass needs. If bit 1 is set, the loop
    slipped at least once; note it, then write 2 to clear it. A loss that
    arrives on the same clk_reg edge as your write is kept.
-#. After a reset, clear bit 1 once ``STATUS.replay_busy`` is low, since the
-   loop may have locked and lost while the replay rewrote its registers.
+#. After a reset you need not clear it: ``rst_reg_n`` clears it, and losses
+   that arise while the replay rewrites the loop's registers are not
+   reported.
 
 The bit is sticky, not a counter, so several losses between two reads show as
-one. It is set about 4.1 us (one status push period of the loop) after the
-fall at most. A closed loop, a ``LOOP_CTRL`` load, a lanes close and the close
-that the replay makes after a reset are not losses. You can miss a loss only
+one, and a loss that arrives between your read and your clear is cleared with
+it. After a long fade the loop can relock for a block and lose the lock again
+before the light is steady, so a clear during a fade can be followed by a
+new loss. It is set about 4.1 us (one status push period of the loop) after the
+fall at most. A closed loop, a ``LOOP_CTRL`` load, a lanes close, the close
+that the replay makes after a reset and anything during the replay are not
+losses. You can miss a loss only
 around resets: one not yet pushed when ``rst_samp_n`` arrives is dropped (the
 reset shows in ``STATUS``), and one while the register port is in reset or in
 the first 22 ns after ``rst_reg_n`` ends is discarded, so that you never read

@@ -487,8 +487,9 @@ Requests that meet
        k+1 or later is not.
    * - A read and a clear of ``LOOP_STATUS`` in the first clk_reg cycle after
        ``rst_reg_n``
-     - Served after the replay. The read returns 0 unless a loss arose after
-       the port became ready; the clear leaves 0.
+     - Served after the replay. The read returns 0, since pushes taken while
+       the replay runs set no loss and the replay closes the loop; the clear
+       leaves 0.
    * - A read and a clear of ``LOOP_STATUS`` in the first clk_reg cycle after
        ``rst_samp_n`` or ``rst_tune_n``
      - Served at once. The read returns the flag as it stood before the reset;

@@ -354,7 +354,11 @@ waits in a closed region.
 
 A loss is discarded while the register port is in reset or not yet ready
 (``reg_ready_s`` low), so software never reads a loss from before a
-``rst_reg_n``. ``rst_samp_n`` clears a loss not yet pushed (the gates are held
+``rst_reg_n``. A push taken while the configuration replay runs sets no
+loss, because the loop then runs on a configuration that is being restored
+(``LOCK_LEVEL`` and the gains are replayed before ``GATE_CTRL``). A lanes
+close and a loop close from one ``GATE_CTRL`` write raise ``lanes_mask`` and
+the close request on the same edge. ``rst_samp_n`` clears a loss not yet pushed (the gates are held
 open while it is asserted) and leaves ``LOCK_LOST`` as it stood.
 
 Offload

@@ -194,19 +194,20 @@ diff -ruN a/rtl/reg_port.v b/rtl/reg_port.v
        end
        16'h009C: begin
          read_word = {16'd0, offload_count};
-@@ -555,4 +556,19 @@
+@@ -555,4 +556,20 @@
      end
    end
  
 +  // Sticky loss of lock: set by a push that carries a loss, cleared by a
 +  // write of 1 to bit 1 of LOOP_STATUS. A push and a clear on one edge
-+  // leave it set.
++  // leave it set. A push taken while the replay runs sets nothing, because
++  // its loss comes from the configuration that the replay is restoring.
 +  wire clear_lock_lost = serve_write && addr_q == 16'h0098 && wdata_q[1];
 +
 +  always @(posedge clk) begin
 +    if (rst) begin
 +      lock_lost <= 1'b0;
-+    end else if (take_loop && loop_status_data[81]) begin
++    end else if (take_loop && loop_status_data[81] && !replay_pending) begin
 +      lock_lost <= 1'b1;
 +    end else if (clear_lock_lost) begin
 +      lock_lost <= 1'b0;
@@ -217,14 +218,13 @@ diff -ruN a/rtl/reg_port.v b/rtl/reg_port.v
 diff -ruN a/tb/bench_lock.svh b/tb/bench_lock.svh
 --- a/tb/bench_lock.svh
 +++ b/tb/bench_lock.svh
-@@ -0,0 +1,528 @@
+@@ -0,0 +1,536 @@
 +// Sticky loss of lock
 +
 +localparam int PUSH_PERIOD = 4096;
 +localparam int LOCK_WORDS = 1300;
 +localparam int COUNT_RHO = 65536;
 +localparam int TAKE_MARGIN = 200;
-+localparam int RECOVERY_MARGIN = 1200;
 +localparam logic [31:0] NEVER_LOCKS = 32'h0000_3FFF;
 +
 +// launch cycle of one measured loop status push
@@ -594,7 +594,16 @@ diff -ruN a/tb/bench_lock.svh b/tb/bench_lock.svh
 +  samp_wait(LOCK_WORDS);
 +  set_gates(LANES);
 +  expect_loop_status(32'h1, 32'hFFFF_FFFF, "opening of a loop region that closed locked, then a close");
-+  progress("a LOOP_CTRL load, an opening and a close of a locked loop left LOCK_LOST clear");
++
++  // open it again before the samples resume
++  // The opening's clear then meets a cycle without a word while the lanes are open.
++  stream_stop(LATENCY + 4);
++  set_gates(LANES | LOOP);
++  carrier_start(0.0, 0.0);
++  samp_wait(LOCK_WORDS);
++  set_gates(LANES);
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "opening without samples of a loop region that closed locked, then a close");
++  progress("a LOOP_CTRL load, openings with and without samples and a close of a locked loop left LOCK_LOST clear");
 +
 +  // close the lanes under a locked loop
 +  set_gates(LANES | LOOP);
@@ -878,7 +887,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
    wait_lock(20000.0, "workload");
  
 +  // clear losses of the pull-in once they are pushed
-+  samp_wait(4096 + 200);
++  samp_wait(PUSH_PERIOD + TAKE_MARGIN);
 +  register_read(LOOP_STATUS, value);
 +  write_loop_status(32'h2);
 +  progress($sformatf("LOOP_STATUS %h after the pull-in, LOCK_LOST cleared", value));
@@ -974,7 +983,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
    carrier_fade = FADE_STOP;
    samp_wait(100);
    laser_forbidden_reason = "while the samples were stopped";
-@@ -1381,8 +1407,16 @@
+@@ -1381,9 +1407,17 @@
    samp_wait(9000);
    laser_steps_forbidden = 0;
    register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples stopped");
@@ -982,15 +991,16 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
 +  write_loop_status(32'h2);
    carrier_fade = FADE_NONE;
    wait_lock(20000.0, "after samples stopped");
+   phase_check = 0;
 +
 +  // clear again once the lock has held for a push period
 +  // The loop can lock on the first block after the samples resume and lose it on the next, which is a loss too.
 +  samp_wait(PUSH_PERIOD + TAKE_MARGIN);
 +  write_loop_status(32'h2);
 +  expect_loop_status(32'h1, 32'hFFFF_FFFF, "locked for a push period after the samples resumed");
-   phase_check = 0;
    carrier_fade = FADE_NOISE;
    samp_wait(1024 + 200);
+   laser_forbidden_reason = "while the samples were noise";
 @@ -1391,8 +1425,11 @@
    samp_wait(9000);
    laser_steps_forbidden = 0;

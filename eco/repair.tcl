@@ -28,34 +28,35 @@ proc slack_line {label} {
 }
 slack_line "after the ECO"
 
-# List the endpoints that miss, and whether the ECO touched them
+# List the endpoints under the repair margin, and whether the ECO touched them
+set margin 5
 set eco_net_set [dict create]
 foreach name $eco_nets {
   dict set eco_net_set $name 1
 }
 set outside 0
-foreach {kind margin} {max 0 min 0} {
-  foreach path [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+set ours 0
+foreach kind {max min} {
+  foreach path [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    set net [get_nets -of_objects $pin]
-    set name [get_full_name $net]
-    set ours [dict exists $eco_net_set $name]
-    if {!$ours} {
+    set slack [sta::time_sta_ui [get_property $path slack]]
+    set touched [dict exists $eco_net_set [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]]
+    if {$touched} {
+      incr ours
+    } elseif {$slack < 0} {
       incr outside
     }
-    note [format "%s miss at %s, %.1f ps, %s" [expr {$kind eq "max" ? "setup" : "hold"}] [get_full_name $pin] \
-      [sta::time_sta_ui [get_property $path slack]] [expr {$ours ? "an ECO net" : "a 1.0 net"}]]
+    note [format "%s at %s, %.1f ps, %s" [expr {$kind eq "max" ? "setup" : "hold"}] [get_full_name $pin] \
+      $slack [expr {$touched ? "an ECO net" : "a 1.0 net"}]]
   }
 }
 if {$outside} {
   error "eco repair: $outside endpoints outside the ECO miss; the ECO may not repair 1.0 paths"
 }
 
-# Pass the layout through when nothing misses
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Pass the layout through when no ECO path is under the margin
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
+if {$ours == 0 && $electrical == 0} {
   note "no repair needed, the ECO'd layout passes through"
 } else {
   # Keep the repair off every 1.0 cell and every net that the ECO left alone
@@ -82,8 +83,8 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
 
   # Repair hold, then setup, on the ECO's nets
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 1
+  repair_timing -setup -setup_margin $margin
   slack_line "after repair, placement estimates on new nets"
 
   # Name the new buffers as ECO cells, and take out the fill
