@@ -314,17 +314,20 @@ ECO_RUN = STAGE_IN=$(1) STAGE_OUT=$(2) REPORTS=$(ECO_OUT)/reports ECO_PATCH=$(EC
 $(STAMPS)/eco_src.hash: FORCE
 	$(call stamp,git rev-parse HEAD^{tree})
 
-# Apply the patch to a copy of the committed project
+# Apply the patch to a copy of the committed project, keeping the copy's build folder
 eco_src: $(ECO_SRC)/build/patched
 $(ECO_SRC)/build/patched: $(STAMPS)/eco_src.hash eco/lock_lost.patch
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/build && find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git archive HEAD | tar -x -C $(ECO_SRC)
 	cd $(ECO_SRC) && patch -p1 --forward --no-backup-if-mismatch < eco/lock_lost.patch
-	mkdir -p $(ECO_SRC)/build && git rev-parse HEAD > $@
+	git rev-parse HEAD > $@
 
-# Synthesize the patched RTL with the 1.0 settings
+# Synthesize the patched RTL with the 1.0 settings, again only when the patched RTL changes
+$(ECO_SRC)/build/rtl.hash: $(ECO_SRC)/build/patched
+	$(call stamp,cat $(ECO_SRC)/rtl/*.v flow/config.mk constraints/func.sdc)
+
 eco_synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_SRC)/build/patched
+$(ECO_NETLIST): $(ECO_SRC)/build/rtl.hash
 	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
 	$(MAKE) -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SYNTH) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \

@@ -272,19 +272,20 @@ The ECO stage (``eco/apply.tcl``) runs on the routed 1.0 database:
 5. Touched nets are routed again incrementally; only the ECO's own paths are
    repaired; then parasitics, GDS and the 1.1 views are written.
 
-The cone diff of the patched synthesis (run ``eco_plan``: the patched RTL
-synthesized with the 1.0 settings, compared with the 1.0 synthesis) finds four
+The cone diff of the patched synthesis (the patched RTL synthesized with the
+1.0 settings and compared with the 1.0 synthesis, ``make eco_diff``) finds four
 changed sinks: the three new flops (``lost_pending``, ``status_data[81]``,
 ``lock_lost``) and the input of ``reg_rdata[1]``, whose read multiplexer now
-holds ``LOCK_LOST`` at 0x0098. It adds 192 cells: the 3 flops, 106 gates in the
+holds ``LOCK_LOST`` at 0x0098. It adds 197 cells: the 3 flops, 106 gates in the
 lock detector (the 1.0 synthesis merged the vote compare into the next state
 of ``locked``, so no 1.0 net carries ``judged_low`` and the compare comes new),
-7 in the loop status and 79 in the read multiplexer of bit 1. The 1.0 cone of
-``reg_rdata[1]`` holds 115 cells, most of them shared with other bits; only
-those that drive nothing once the new cone is in are removed. Synthesis
-restructures a changed module as a whole (a cell-by-cell diff of the same two
-netlists gives 7,886 cells), so the diff matches by function and proves each
-match with the solver z3.
+5 in the loop status and 83 in the register port (the read multiplexer of bit
+1 and the set and clear of ``lock_lost``). The 1.0 cone of ``reg_rdata[1]``
+holds 115 cells, most of them shared with other bits; only those that drive
+nothing once the new cone is in are removed (15). Synthesis restructures a
+changed module as a whole (a cell-by-cell diff of the same two netlists gives
+7,886 cells), so the diff matches by function and proves each match with the
+solver z3 (2,821 proofs).
 
 The new logic loads 142 1.0 nets, ``lanes_mask``, ``loop_close_request``, the
 vote count and ``LOCK_LEVEL`` among them. After routing, the repair step times
@@ -302,7 +303,7 @@ Bounds stated before the ECO run, for sign-off's frozen goals:
      - Reason
    * - ``cells_added``
      - 240
-     - the 192 cells of the cone diff and up to 48 repair buffers on the new
+     - the 197 cells of the cone diff and up to 43 repair buffers on the new
        paths
    * - ``cells_removed``
      - 60
