@@ -218,7 +218,7 @@ diff -ruN a/rtl/reg_port.v b/rtl/reg_port.v
 diff -ruN a/tb/bench_lock.svh b/tb/bench_lock.svh
 --- a/tb/bench_lock.svh
 +++ b/tb/bench_lock.svh
-@@ -0,0 +1,536 @@
+@@ -0,0 +1,654 @@
 +// Sticky loss of lock
 +
 +localparam int PUSH_PERIOD = 4096;
@@ -226,6 +226,11 @@ diff -ruN a/tb/bench_lock.svh b/tb/bench_lock.svh
 +localparam int COUNT_RHO = 65536;
 +localparam int TAKE_MARGIN = 200;
 +localparam logic [31:0] NEVER_LOCKS = 32'h0000_3FFF;
++localparam int RESET_LOCK_LEVEL = 6144;
++
++// clk_reg reset sweep across a lock block, cycles before a block's last word
++localparam int REPLAY_SWEEP_STEP = 32;
++localparam int REPLAY_SWEEP_LAST = 1023;
 +
 +// launch cycle of one measured loop status push
 +int launch_reference = -1;
@@ -755,6 +760,119 @@ diff -ruN a/tb/bench_lock.svh b/tb/bench_lock.svh
 +  drops_allowed = 0;
 +  progress("clk_reg reset: a clear in the first cycle was served after the replay and changed nothing");
 +endtask
++
++// LOCK_LOST across the replay of a clk_reg reset
++// The loop locks under a software LOCK_LEVEL below the reset value. The replay restores the reset value ahead of
++// GATE_CTRL while the loop still runs, so a block that ends in between is judged low, and the push that carries that
++// fall is taken during the replay. The three seeds share the offsets, each taking every third.
++task automatic check_lock_lost_register_replay();
++  logic [31:0] value;
++  int votes, level, offset, release_cycle, reopen_cycle, cycles;
++  string context_text;
++  stream_stop(LATENCY + 4);
++  votes = build_vote_block(3072);
++  level = votes - 512;
++  check(votes < RESET_LOCK_LEVEL, $sformatf("replay sweep: %0d votes a block would not fall below the reset level",
++                                            votes));
++  progress($sformatf("replay sweep: %0d good votes a block, locked under LOCK_LEVEL %0d, low under %0d", votes, level,
++                     RESET_LOCK_LEVEL));
++  for (offset = (seed + 2) % 3 * REPLAY_SWEEP_STEP; offset <= REPLAY_SWEEP_LAST; offset += 3 * REPLAY_SWEEP_STEP) begin
++    context_text = $sformatf("clk_reg reset released %0d cycles before a block of a locked loop ends", offset);
++
++    // lock under the software level
++    register_write(LOCK_LEVEL, level);
++    set_gates(LANES | LOOP);
++    loop_load();
++    case_compare = 0;
++    case_gaps = 0;
++    case_length = 3072;
++    case_position = 0;
++    case_first_capture = -1;
++    stream_source = SOURCE_CASE;
++    samp_wait(2);
++
++    // release the reset before the second block ends
++    release_cycle = case_first_capture + 2047 - offset;
++    wait_cycle(release_cycle - $rtoi(RESET_MINIMUM_NS / samp_period), context_text);
++    model_active = 0;
++    drops_allowed = 1;
++    pulse_resets(0, 1, 0, RESET_MINIMUM_NS);
++    access_at_release(0, LOOP_STATUS, 32'h0, ACK_READ_REPLAY + 16, value, cycles);
++    check(value[31:1] == 31'h0, $sformatf("%s: LOOP_STATUS %h after the replay, LOCK_LOST set", context_text, value));
++    wait_ready(4000.0, context_text);
++    wait (stream_source == SOURCE_IDLE);
++    samp_wait(LATENCY + 4);
++    drops_allowed = 0;
++
++    // run two push periods under the restored level
++    set_gates(LANES | LOOP);
++    loop_load();
++    case_position = 0;
++    stream_source = SOURCE_CASE;
++    reopen_cycle = samp_cycle;
++    for (int period = 1; period <= 2; period++) begin
++      wait_cycle(reopen_cycle + period * PUSH_PERIOD + TAKE_MARGIN, context_text);
++      expect_loop_status(32'h0, 32'hFFFF_FFFF, $sformatf("%s: push %0d under the restored LOCK_LEVEL", context_text,
++                                                         period));
++    end
++    progress($sformatf("%s: LOOP_STATUS %h after the replay (read waited %0d cycles), 0 for two push periods after",
++                       context_text, value, cycles));
++  end
++  stream_stop(LATENCY + 4);
++  progress("clk_reg resets across a lock block: no loss from the replay, none in the push periods after");
++endtask
++
++// LOCK_LOST after the replay of a clk_samp reset
++// The replay restores GATE_CTRL as written, so the loop runs on at 0 Hz and locks again with no command. Its omega
++// preload of one OMEGA_STATUS step is too small to move the phase, and the reset clears omega, so the first push
++// after the reset is the one that reads 0.
++task automatic check_lock_lost_samp_replay();
++  logic [31:0] value;
++  int push_cycle;
++  stream_stop(LATENCY + 4);
++  register_write(LOOP_GAINS, 32'h0);
++  write_omega_preload(48'h0000_0001_0000);
++  register_write(RHO_PRELOAD, 32'h0);
++  register_write(LOCK_LEVEL, RESET_LOCK_LEVEL);
++  set_gates(LANES | LOOP);
++  loop_load();
++  model_active = 0;
++  phase_check = 0;
++  carrier_follows_laser = 0;
++  carrier_noise = 3.0;
++  gap_capture = -1;
++  carrier_start(0.0, 0.0);
++  register_wait(OMEGA_STATUS, 32'h1, 32'hFFFF_FFFF, 2.0 * PUSH_PERIOD * samp_period, "locked loop before a clk_samp reset",
++                value);
++  if (samp_cycle < last_load_cycle + LOCK_WORDS) begin
++    samp_wait(last_load_cycle + LOCK_WORDS - samp_cycle);
++  end
++  write_loop_status(32'h2);
++
++  // reset clk_samp under the locked loop
++  align_to_reg();
++  pulse_resets(1, 0, 0, RESET_MINIMUM_NS + random_below(40));
++  wait_ready(4000.0, "clk_samp reset of a locked loop");
++  drops_allowed = 0;
++
++  // wait for the first push after the reset
++  register_wait(OMEGA_STATUS, 32'h0, 32'hFFFF_FFFF, 2.0 * PUSH_PERIOD * samp_period, "first push after a clk_samp reset",
++                value);
++  push_cycle = samp_cycle;
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "first push after the replay of a clk_samp reset");
++
++  // lose lock for one word after the replay
++  // The push was read within a read's time of its take, so the next one launches just under a period later.
++  gap_capture = push_cycle + 300;
++  wait_cycle(push_cycle + PUSH_PERIOD - 300, "gap after a clk_samp reset");
++  expect_loop_status(32'h1, 32'hFFFF_FFFF, "gap after the replay of a clk_samp reset, read before its push");
++  wait_cycle(push_cycle + PUSH_PERIOD + TAKE_MARGIN, "gap after a clk_samp reset");
++  expect_loop_status(32'h3, 32'hFFFF_FFFF, "gap after the replay of a clk_samp reset, read after the next push");
++  write_loop_status(32'h2);
++  stream_stop(LATENCY + 4);
++  progress($sformatf("clk_samp reset: the loop stayed open and locked again; a gap after the replay set LOCK_LOST at the push of cycle %0d",
++                     push_cycle + PUSH_PERIOD));
++endtask
 diff -ruN a/tb/bench_port.svh b/tb/bench_port.svh
 --- a/tb/bench_port.svh
 +++ b/tb/bench_port.svh
@@ -791,7 +909,12 @@ diff -ruN a/tb/bench_port.svh b/tb/bench_port.svh
 diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
 --- a/tb/bench_stream.svh
 +++ b/tb/bench_stream.svh
-@@ -43,6 +43,16 @@
+@@ -39,10 +39,21 @@
+ string        case_name = "";
+ int           case_length = 0;
+ int           case_position = 0;
++int           case_first_capture = -1;
+ bit           case_gaps = 0;
  bit           case_compare = 1;
  int           words_in = 0;
  int           words_out = 0;
@@ -808,7 +931,7 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
  
  // output checks
  bit  outputs_armed = 0;
-@@ -78,6 +88,7 @@
+@@ -78,6 +89,7 @@
  int    carrier_words = 0;
  int    carrier_step_word = -1;
  real   carrier_step_radians = 0.0;
@@ -816,7 +939,7 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
  
  // loop delay probe
  int  probe_pass = -1;
-@@ -154,6 +165,9 @@
+@@ -154,6 +166,9 @@
      if (probe_pass >= 0 && carrier_words < PROBE_WORDS) begin
        probe_index = carrier_words;
      end
@@ -826,7 +949,7 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
      carrier_words++;
    end
    carrier_phase = carrier_phase + 8.0 * step;
-@@ -272,6 +286,9 @@
+@@ -272,6 +287,9 @@
    end else if (observed_valid && !expected_valid) begin
      fail("out_valid is high with no input word six cycles earlier (stale or misplaced word)");
    end
@@ -836,7 +959,7 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
    accepted = drops_allowed ? (observed_valid && expected_valid) : expected_valid;
    if (!drops_allowed && expected_valid && !observed_valid) begin
      fail("a word was lost: out_valid is low six cycles after its in_valid");
-@@ -316,7 +333,16 @@
+@@ -316,7 +334,16 @@
    logic [15:0] symbols;
    bit phased;
    int case_index, probe_index;
@@ -853,7 +976,17 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
    valid = 0;
    data = '0;
    symbols = '0;
-@@ -338,7 +364,14 @@
+@@ -329,6 +356,9 @@
+         data = {random_word(), random_word(), random_word(), random_word()};
+       end else if (case_position < case_length) begin
+         valid = 1;
++        if (case_position == 0) begin
++          case_first_capture = samp_cycle + 1;
++        end
+         data = case_input[case_position];
+         case_index = case_position;
+         case_position++;
+@@ -338,7 +368,14 @@
        end
      end
      SOURCE_CARRIER: begin
@@ -869,7 +1002,7 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
      end
      SOURCE_RANDOM: begin
        valid = random_below(100) < random_density;
-@@ -378,6 +411,9 @@
+@@ -378,6 +415,9 @@
    forever begin
      @(posedge clk_samp);
      samp_cycle++;
@@ -882,6 +1015,15 @@ diff -ruN a/tb/bench_stream.svh b/tb/bench_stream.svh
 diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh
+@@ -29,7 +29,7 @@
+     "search": return 300000.0;
+     "gating": return 300000.0;
+     "boot": return 300000.0;
+-    "resets": return 1000000.0;
++    "resets": return 1200000.0;
+     "laser": return 500000.0;
+     default: return 10000.0;
+   endcase
 @@ -178,11 +178,18 @@
    set_gates(LANES | LOOP);
    wait_lock(20000.0, "workload");
@@ -918,7 +1060,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
    #(200.0);
    rst_samp_n = 1;
    wait_ready(4000.0, "after a clk_samp reset");
-@@ -348,6 +358,9 @@
+@@ -348,19 +358,16 @@
    register_write(LOCK_LEVEL, 32'd5000);
    tune_clock_running = 1;
    progress("reads and clk_samp writes are served with clk_tune stopped");
@@ -927,8 +1069,48 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
 +  check_lock_lost_writes();
  endtask
  
- // check LOCK_LEVEL at its boundary
-@@ -382,6 +395,7 @@
+-// check LOCK_LEVEL at its boundary
+-task automatic check_lock_level();
+-  logic [31:0] value;
++// build repeated blocks of 1024 words at 0 Hz
++// Three samples in ten sit 0.35 rad off their symbol, which the detector votes bad. Returns the votes of one block.
++function automatic int build_vote_block(input int length);
+   int votes, error_sum, good_votes;
+   real angle, in_phase, quadrature;
+-  stream_stop(LATENCY + 4);
+-  register_write(LOOP_GAINS, 32'h0);
+-  write_omega_preload(48'h0);
+-  register_write(RHO_PRELOAD, 32'h0);
+-
+-  // build a block with some bad votes
+   votes = 0;
+   for (int n = 0; n < 1024; n++) begin
+     for (int k = 0; k < 8; k++) begin
+@@ -373,15 +380,30 @@
+     void'(derotate_word(case_input[n], 32'h0, 48'h0, error_sum, good_votes));
+     votes += good_votes;
+   end
+-  for (int n = 1024; n < 3072; n++) begin
++  for (int n = 1024; n < length; n++) begin
+     case_input[n] = case_input[n % 1024];
+   end
++  return votes;
++endfunction
++
++// check LOCK_LEVEL at its boundary
++task automatic check_lock_level();
++  logic [31:0] value;
++  int votes;
++  stream_stop(LATENCY + 4);
++  register_write(LOOP_GAINS, 32'h0);
++  write_omega_preload(48'h0);
++  register_write(RHO_PRELOAD, 32'h0);
++
++  // build a block with some bad votes
++  votes = build_vote_block(3072);
+   progress($sformatf("lock level: %0d good votes in each block of 1024 words", votes));
+ 
+   // lock at the count, not above
    for (int level = votes; level <= votes + 1; level++) begin
      register_write(LOCK_LEVEL, level);
      loop_load();
@@ -936,7 +1118,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
      case_length = 3072;
      case_position = 0;
      case_gaps = 0;
-@@ -392,6 +406,7 @@
+@@ -392,6 +414,7 @@
      register_read(LOOP_STATUS, value);
      check(value[0] == (level <= votes), $sformatf("LOCK_LEVEL %0d with %0d good votes a block: locked %0d", level, votes,
                                                    value[0]));
@@ -944,7 +1126,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
      wait (stream_source == SOURCE_IDLE);
      stream_stop(LATENCY + 4);
      set_gates(LANES | LOOP);
-@@ -458,6 +473,9 @@
+@@ -458,6 +481,9 @@
    // check every gain shift bit
    check_gain_shifts();
  
@@ -954,7 +1136,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
    // send a lone word
    stream_stop(LATENCY + 4);
    loop_load();
-@@ -719,6 +737,9 @@
+@@ -719,6 +745,9 @@
    register_write(OFFLOAD_CTRL, 32'd0);
    set_gates(GATES_ALL);
    progress("configuration written to each closed region was acknowledged and took effect");
@@ -964,17 +1146,19 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
  endtask
  
  // boot
-@@ -1046,6 +1067,9 @@
+@@ -1046,6 +1075,11 @@
    progress($sformatf("clk_samp resets across a search status push: %0d pushes arrived whole, %0d were dropped", delivered,
                       dropped));
    progress("every search after those resets reported its own status once, and the count went on after the last");
 +
 +  // reset around a loss of lock
 +  check_lock_lost_resets();
++  check_lock_lost_register_replay();
++  check_lock_lost_samp_replay();
  endtask
  
  // read the search status copies
-@@ -1374,6 +1398,8 @@
+@@ -1374,6 +1408,8 @@
    laser_delay_ns = 100.0;
    wait_lock(20000.0, "before the fades");
    phase_check = 0;
@@ -983,7 +1167,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
    carrier_fade = FADE_STOP;
    samp_wait(100);
    laser_forbidden_reason = "while the samples were stopped";
-@@ -1381,9 +1407,17 @@
+@@ -1381,9 +1417,17 @@
    samp_wait(9000);
    laser_steps_forbidden = 0;
    register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples stopped");
@@ -1001,7 +1185,7 @@ diff -ruN a/tb/bench_tests.svh b/tb/bench_tests.svh
    carrier_fade = FADE_NOISE;
    samp_wait(1024 + 200);
    laser_forbidden_reason = "while the samples were noise";
-@@ -1391,8 +1425,11 @@
+@@ -1391,8 +1435,11 @@
    samp_wait(9000);
    laser_steps_forbidden = 0;
    register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples turned to noise");

@@ -13,15 +13,19 @@ set trunk_limit 100.0
 set insertion_limit 350.0
 set skew_limit 80.0
 
+# Read parasitics: the extracted SPEF once routed, else placement estimates.
+# Read the constraints again after them, so that the port budgets count from the mean clock
+# arrival with the wires; read before them, the mean came from a graph without wires and moved
+# every clk_samp port check by about 2 ps.
+puts "clock report: [read_parasitics]"
+read_sdc $sdc_file
+
 # Hold the scan enable at the flops in shift mode.
 # OpenSTA passes no clock edge through an ICG whose test enable is a constant 1.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
-
-# Read parasitics: the extracted SPEF once routed, else placement estimates
-puts "clock report: [read_parasitics]"
 
 # Find the slew limit on clock paths, if the constraints set one: it binds every pin of the trees.
 # Without one, the typical corner holds the clock pins of flops and SRAMs to the kit's clock-pin limit.

@@ -18,15 +18,19 @@ set ::clock_tree_built 1
 source flow/load.tcl
 puts "worst paths: $::env(STAGE_IN), mode $mode, corner $corner"
 
+# Read parasitics: the extracted SPEF once routed, else placement estimates.
+# Read the constraints again after them, so that the port budgets count from the mean clock
+# arrival with the wires; read before them, the mean came from a graph without wires and moved
+# every clk_samp port check by about 2 ps.
+puts "worst paths: [read_parasitics]"
+read_sdc $sdc_file
+
 # Hold the scan enable at the flops in shift mode.
 # OpenSTA passes no clock edge through an ICG whose test enable is a constant 1.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
-
-# Read parasitics: the extracted SPEF once routed, else placement estimates
-puts "worst paths: [read_parasitics]"
 
 set output [open $::env(REPORT) w]
 proc say {text} {
