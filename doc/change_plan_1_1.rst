@@ -220,7 +220,7 @@ Requests that meet
    * - a fall of ``locked`` in the cycle in which a push takes its data
      - the push carries the old ``lost_pending``; the loss goes with the next
        push
-     - ``test=loss``
+     - ``test=lanes``
    * - a fall in the cycle in which the close request rises
      - no loss; a fall one cycle earlier is a loss and the close push carries it
      - ``test=gating``
@@ -235,7 +235,7 @@ Requests that meet
      - ``test=resets``
    * - a read and a clear in the first clk_reg cycle after ``rst_tune_n``
      - served at once; the flag is untouched by the reset
-     - ``test=laser``
+     - ``test=resets``
    * - a read on the clk_reg edge that takes a push
      - returns the old or the new value, as every status copy (1.0 rule)
      - ``test=registers``

@@ -248,7 +248,7 @@ states it and says why the case cannot occur.
      - medium
      - Not possible: the enable and the clear rise on one edge, and the first
        gated edge sees the clear. Stated.
-     - ``test=gating`` (reopen after a locked close)
+     - ``test=gating`` (an opening before the samples resume)
    * - 23
      - After ``rst_reg_n`` a real loss before the replay closes the loop is
        reported, so a read after the replay may return 1; after
@@ -325,19 +325,20 @@ states it and says why the case cannot occur.
      - low
      - The close completes and the region reopens with a clear (1.0
        behaviour); no loss. Stated.
-     - ``test=gating``
+     - not tested: no bench run withdraws a close during its drain
    * - 34
      - The read on a take edge and the first read after ``rst_tune_n`` had
        no row.
      - low
      - Rows added.
-     - ``test=registers``, ``test=laser``
+     - ``test=registers`` (a clear one edge before, on and after the take
+       edge), ``test=resets`` (``rst_tune_n``)
    * - 35
      - The latency said "twice the push period" for a fall on a launch
        cycle; the bound is one period.
      - low
      - One bound: 4,096 loop cycles plus three clk_reg cycles.
-     - ``test=workload``
+     - ``test=lanes`` (gaps before, in and after a launch cycle)
    * - 36
      - ``lock_lost`` named both the detector's loss term and the register.
      - low
