@@ -419,6 +419,13 @@ check traced them from each ``scan_in`` through SI and QN to its
      - 35
      - ``scan_in[17]``, ``scan_out[17]``
 
+Release 1.1 adds three scan flops and leaves every other chain as it was.
+``lost_pending`` and ``status_data[81]`` join chain 8 (290 flops) just ahead
+of ``close_seen`` on its clock leaf, and ``lock_lost`` joins chain 16 (574
+flops) ahead of ``addr_q[7]``, so chain 16 no longer returns the complement.
+``scripts/scan_shift.sh`` passed on all 18 chains of the 1.1 layout (run
+``eco_2c16aff``).
+
 Hand-off views
 --------------
 
@@ -427,6 +434,14 @@ parasitics into ``build/flow/views/``. It runs ``flow/views.tcl`` in one
 OpenROAD session for each corner. The LEF and the two Liberty models are
 also committed in ``views/`` as generated files, so you can read them
 without a build. Rerun ``make views`` rather than editing them.
+
+The 1.1 views are written by ``make eco_views`` from the ECO'd layout into
+``build/eco/src/build/eco/views/``, and the abstract and the two models are
+committed in ``views/1.1/``. The abstract equals that of 1.0, since the ECO
+changes no pin. Its clk_samp insertion delay, skew, trunk latency and worst
+clock-path transition are within 0.1 ps of those of 1.0 at SS, TT and FF
+(``make clock_report`` on run ``eco_2c16aff``), since the three new flops
+hang on existing leaves.
 
 .. list-table::
    :header-rows: 1

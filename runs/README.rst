@@ -92,3 +92,21 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,744.8
+   * - ``signoff10_9c0693d`` (in `eco_1_1 <eco_1_1.rst>`_)
+     - ``feda2c6`` flow, ``9c0693d`` sign-off configuration
+     - 1.0 rebuilt in the working build, full sign-off PASS (30 checks, views byte-identical to those committed), own scripts PASS
+     - +24.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 8,744.8
+   * - `eco_2c16aff <eco_1_1.rst>`_
+     - ``2c16aff`` (bench of ``b6933f6``)
+     - 1.1 ECO on the routed 1.0 database, sign-off with ``--record``: every check passes but the goal ``nets_rerouted`` (491, bound 450)
+     - +24.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 8,765.6

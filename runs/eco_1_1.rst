@@ -48,3 +48,117 @@ and the 15 removed read-cone cells, named as sign-off prints them.
 The first apply on the final 1.0 database was stopped in detailed routing,
 because the bench had just shown review finding 37 and the RTL changed. The
 run that counts is ``eco_2c16aff`` below.
+
+Run eco_2c16aff
+---------------
+
+``make eco_final eco_views`` in a second working checkout of commit
+``2c16aff``, whose build folder holds a copy of the 1.0 results of the working
+build (the stage stamps matched, so no 1.0 stage ran again). Eight threads.
+
+.. code-block:: text
+
+   removed 271176 fill cells, put back after the ECO
+   added 197 cells, 3 of them flops
+   reconnected u_reg_port/reg_rdata[1]$_SDFFCE_PN0P_/D from u_reg_port/_1026_ to eco_u_reg_port__1027_
+   removed 15 cells that drove nothing
+   clock of u_loop/u_loop_status/lost_pending$_SDFFE_PP0P_ from leaf net clknet_leaf_30_clk_loop of gate u_gate_loop/u_icg
+   clock of u_reg_port/lock_lost$_SDFFE_PN0P_ from leaf net clknet_leaf_4_clk_reg of port clk_reg
+   371 nets to route again, 0 1.0 cells moved
+   after the ECO: setup WNS 24.9 ps, hold WNS 8.8 ps, 0 slew and 0 capacitance misses
+   no repair needed, the ECO'd layout passes through
+
+Legalization moved the new cells by 2.2 um at most. Detailed routing took
+30 min (2,561 s for the whole apply stage, 22.8 GB) and ended with no
+violation; 270,462 fill cells went back. No ECO path came within the repair
+margin of 5 ps, so the repair stage passed the layout through.
+
+Sign-off of 1.1 (``signoff run signoff/doppler_tracker_eco.toml --record`` in
+the patched copy, refreshed to the patch of commit ``b6933f6``, which adds the
+replay tests to the bench and leaves the RTL as in ``2c16aff``) passed 28
+checks and failed one:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  goals        7 of 8 items passed
+           fail nets_rerouted: 491 (at most 450)
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+
+The ECO took the wires off 371 nets, and the router rerouted 120 more to clear
+its own violations around them. The plan's bound of 450, stated before the
+run, left room for about 80 such neighbours, and it is kept: 1.1 is not signed off.
+Holding every other net while the changed nets are routed would keep the count
+to the ECO's own nets. Lock was not applicable in the copy; ``signoff run
+signoff/doppler_tracker_eco.toml --only lock`` in the source checkout passed.
+Record was written, not compared, since no 1.1 figures existed before.
+
+.. list-table:: 1.0 against 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``signoff10_9c0693d``)
+     - 1.1 (``eco_2c16aff``)
+   * - synthesized cells, placed cells, registers
+     - 63,406, 65,330, 5,218
+     - 63,603, 65,512, 5,221
+   * - standard-cell area, utilization
+     - 8,744.8 um2, 56.60%
+     - 8,765.6 um2, 56.70%
+   * - setup slack, func, SS / TT / FF
+     - +24.9 / +274.3 / +407.3 ps
+     - +24.9 / +274.3 / +407.3 ps
+   * - setup slack, shift, SS
+     - +5,416.3 ps
+     - +5,416.0 ps
+   * - hold slack, SS / TT / FF
+     - +17.6 / +17.6 / +8.8 ps
+     - +17.5 / +17.2 / +8.5 ps
+   * - workload power
+     - 52.60 mW
+     - 52.59 mW
+   * - link-down ratio (``scripts/power_ratio.sh``)
+     - 3.6%
+     - LINKDOWN11
+   * - clk_samp insertion, skew, trunk, SS (``make clock_report``)
+     - 277.1, 50.4, 77.5 ps
+     - 277.2, 50.4, 77.5 ps
+   * - worst clock-path transition, SS / TT / FF
+     - 81.5 / 77.6 / 78.8 ps
+     - 81.5 / 77.6 / 78.8 ps
+   * - hold buffers (shift, functional)
+     - 733 (17, 716)
+     - 733 (17, 716)
+   * - cells added, removed, moved, resized
+     -
+     - 197, 15, 0, 0
+   * - nets rerouted
+     -
+     - 491 (bound 450)
+   * - DRC markers, router violations, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - static IR drop
+     - 0.80%
+     - 0.80%
+
+The 1.1 hold slack at FF reads 0.3 ps lower on the same ``scan_in[1]`` path:
+the port budgets count from the register nearest the mean clock arrival, and
+that register is picked again once the three new flops are counted.
+
+Own scripts on the 1.1 layout
+-----------------------------
+
+``make eco_scripts`` (run from the source checkout on the outputs of
+``eco_2c16aff``, with the report scripts of commit ``b6933f6``): clock report
+in func and shift at SS, TT and FF (6,479 clock-path pins, worst 81.5 ps at
+SS), floorplan and chain order (18 chains, 5,221 scan flops, no chain visits a
+leaf twice), gated and SLVT shares, hold buffers (17 on shift paths, bound
+100), worst paths and root-gate reports, scan shift through all 18 chains,
+power ratio and the view check. OWNSCRIPTS11

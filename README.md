@@ -14,6 +14,12 @@ two modes (functional and scan shift).
 
 ![routed layout](runs/layout.png)
 
+Release 1.1, which adds a sticky loss-of-lock flag as a functional ECO on the
+routed 1.0 database, is built and checked in the working build but **not
+signed off**: its sign-off run passes every check except one goal, the count
+of rerouted nets (491 against the plan's bound of 450), and it has not yet been
+run from a clean checkout (section Release 1.1).
+
 The design is **released as 1.0** at commit `6d1766c`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
 synthesis to GDS and the hand-off views, `signoff run
@@ -77,6 +83,71 @@ Known weaknesses of the release:
   clean clone has no locked copy beside it, where sign-off reports it as not
   applicable.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 adds `LOOP_STATUS` bit 1, `LOCK_LOST`: a fall of the lock that the
+loop itself shows (a block judged below `LOCK_LEVEL`, or an `in_valid` gap
+while the lanes are open) is kept until software writes 1 to the bit, even if
+the loop locks again before the next status push. Restarts, closes, lanes
+closes, resets and the configuration replay are not losses. The flag rides the
+existing loop status push, so no port, address or crossing is added. The plan
+(`doc/change_plan_1_1.rst`), its review (findings 17 to 37 in
+`doc/design_review.rst`), the specification, the interface and the integration
+notes describe it.
+
+The 1.0 RTL, bench, constraints and flow are unchanged, and `make final` still
+builds the 1.0 database, which signed off again in this session (run
+`signoff10_9c0693d`: SIGNOFF PASS, 30 checks, the committed 1.0 views
+byte-identical to those rebuilt). The change is the patch
+`eco/lock_lost.patch` (RTL and bench), applied by `make eco_src` to a copy of
+the project under `build/eco/src`. `make eco_final` synthesizes the copy with
+the 1.0 settings, finds the changed cones by function (`eco/cone_diff.py`,
+every match proved by z3), applies them to the routed 1.0 database with every
+1.0 cell in its place (`eco/apply.tcl`), and repairs only the ECO's paths on
+extracted wires (`eco/repair.tcl`; nothing needed repair). The run records
+are in `runs/eco_1_1.rst` and the picture, with the ECO's cells in red, is
+`runs/layout_1_1.png`.
+
+The working run `eco_2c16aff` (ECO of the RTL at commit `2c16aff`, bench of
+commit `b6933f6`) on the 1.0 database of the working build, judged by
+`signoff run signoff/doppler_tracker_eco.toml --record` in the patched copy:
+
+| Figure | 1.0 (`signoff10_9c0693d`) | 1.1 (`eco_2c16aff`) |
+|---|---|---|
+| Synthesized cells, placed cells, registers | 63,406, 65,330, 5,218 | 63,603, 65,512, 5,221 |
+| Standard-cell area, utilization | 8,744.8 um², 56.60% | 8,765.6 um², 56.70% |
+| Setup slack, func, SS / TT / FF | +24.9 / +274.3 / +407.3 ps | +24.9 / +274.3 / +407.3 ps |
+| Hold slack, SS / TT / FF | +17.6 / +17.6 / +8.8 ps | +17.5 / +17.2 / +8.5 ps |
+| Workload power | 52.6 mW | 52.6 mW |
+| clk_samp insertion, skew, trunk (SS, `make clock_report`) | 277.1, 50.4, 77.5 ps | 277.2, 50.4, 77.5 ps |
+| Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps | 81.5 / 77.6 / 78.8 ps |
+| Cells added, removed, moved, resized | | 197, 15, 0, 0 (bounds 240, 60, 0) |
+| Nets rerouted | | 491 (bound 450: **miss**) |
+| DRC, LVS, IR drop | 0, clean, 0.80% | 0, clean, 0.80% |
+
+What is still open for 1.1:
+
+- The sign-off goal `nets_rerouted` fails: 491 nets against the bound of 450
+  that the plan stated before the run. The ECO took the wires off 371 nets
+  (new nets, 1.0 nets that gained a load, the cut scan links and three clock
+  leaves), and detailed routing rerouted 120 neighbours to clear its own
+  violations, which the plan's margin underrated. The bound is kept. Routing
+  the changed nets with every other net held, then splicing their wires into
+  the database, would bound the count to the ECO's own nets.
+- 1.1 has not been run by `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout. On this machine the 1.0 flow alone took 2 h 48 min and the ECO's
+  detailed routing 30 min, which did not fit the session.
+- Mutants: 18 of 20 control mutants are caught in the patched copy (the bar is
+  14). One survivor is in a changed module, `reg_port.v` line 518 (the search
+  status acknowledge's `!samp_ready_s` term held at 0). It is equivalent at
+  the ports from the zero start: the search region's request falls on the
+  clk_samp edge where `samp_ready` falls, and both cross identical
+  synchronizers, so the term never decides. No test can catch it and none
+  was added. The other survivor is the 1.0 one in `peak_picker.v`.
+- A withdrawn close (`GATE_CTRL` reopening the loop during its drain) has no
+  test.
+- The known weaknesses of 1.0 below stand for 1.1 as well.
+
 ## Targets and results
 
 Every figure below is from run `release_6d1766c` (`make signoff` on a clean
@@ -126,7 +197,8 @@ placed cells in sign-off, which adds the 1,813 tie cells.
 |---|---|
 | `doc/specification.rst` | function, number formats, pipeline, loop, search, clocks and gates, resets, floorplan, sizes and margins |
 | `doc/interface.rst` | ports, register port handshake, register map, requests that meet |
-| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/design_review.rst` | faults found in the plan and in the 1.1 change plan, their fixes and the tests that cover them |
+| `doc/change_plan_1_1.rst` | the 1.1 change: interface rows, causes of a loss, where the flag lives, timing across domains, resets, requests that meet, the ECO plan and its bounds |
 | `doc/trunk_plan.rst` | the sample-clock trunk and trees, each root's measured latency and enable slack |
 | `doc/integration.rst` | integration notes for the chip team: pins, halo, supply and IR, clocks, resets, scan, software sequence, hand-off views |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
@@ -207,11 +279,27 @@ What is closed:
 - CI: the README's test command (`.ci/run`, which runs `scripts/ci.sh`)
   passed 8 of 8 in 892 s with an empty HOME in a fresh clone of `6d1766c`
   (recorded in `runs/release_6d1766c.rst`).
+- Release 1.1 in the working build (run `eco_2c16aff`, section Release 1.1):
+  the ECO of 197 cells on the routed 1.0 database, with no 1.0 cell moved or
+  resized; its sign-off passes every check (bench with the new tests,
+  gatesim, coverage, mutants, equivalence with the resynthesized patched RTL,
+  rtl, frozen, slack in both modes at SS, TT and FF, DRC, LVS, IR, power,
+  rebuilt views) but one goal. Every own script passed on the 1.1 layout.
+- The flow's own hold report read +6.9 ps on `scan_in[1]` where sign-off
+  read +8.8 ps: the worst-path, gate and clock reports read the constraints
+  before the parasitics, so the port budgets counted from a mean clock
+  arrival picked without wires (1.9 ps earlier at the chosen reference
+  register). They now read the constraints again after the parasitics and
+  agree with sign-off. Sign-off's +8.8 ps holds for 1.0 and +8.5 ps for 1.1,
+  where the reference register is picked again among the new flops.
 
 What is open:
+- Release 1.1 is not signed off: the goal `nets_rerouted` fails (491 against
+  450), and no clean `make signoff SIGNOFF_FLAGS=--release` run was made
+  (section Release 1.1).
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
-- The known weaknesses listed under Release 1.0.
+- The known weaknesses listed under Release 1.0, and those under Release 1.1.
 
 RTL freeze: the RTL is frozen at commit `3cc69bc`. A later RTL change needs a
 reason from a report, a review or a failing test. None was made after it.
