@@ -368,7 +368,9 @@ def main():
             sys.exit("cone_diff: no Liberty function for " + ", ".join(sorted(missing)))
     print(f"cone_diff: old {len(old.cells)} cells, new {len(new.cells)} cells", flush=True)
 
-    # Old nets by vector, for the anchors of new cones
+    # Match nets by function, since synthesis restructures a changed module as a whole.
+    # A random vector on every register, macro and port gives each net a signature;
+    # equal signatures are only candidates, and z3 proves each match before it is used.
     old_by_vector = {}
     old_by_key = {}
     for net, driver in old.drivers.items():

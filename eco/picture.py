@@ -7,8 +7,6 @@ import pya
 marked = re.compile(r"eco11_|lost_pending|status_data\[81\]|lock_lost")
 units = 1000.0
 boxes = []
-sizes = {}
-lef = pya.Layout()
 with open(def_file) as handle:
     for line in handle:
         match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
@@ -32,7 +30,7 @@ layout = view.cellview(index).layout()
 top = view.cellview(index).cell
 marker_layer = layout.layer(pya.LayerInfo(250, 0))
 size = 1.5
-for master, x, y in boxes:
+for _, x, y in boxes:
     top.shapes(marker_layer).insert(pya.DBox(x - size, y - size, x + size + 1.0, y + size + 0.27))
 colours = [0x1f77b4, 0x2ca02c, 0xff7f0e, 0xd62728, 0x9467bd, 0x444444, 0x8c564b]
 metals = [int(number) for number in shown.split(",")]

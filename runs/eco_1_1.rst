@@ -6,7 +6,10 @@ loss of lock*) reaches the routed 1.0 database as a functional ECO. Each run
 below started from the 1.0 final database of the working build, which signed
 off again in this session (run ``signoff10_9c0693d``: ``signoff run
 signoff/doppler_tracker.toml``, SIGNOFF PASS with 30 checks passed, its three
-committed views byte-identical to those rebuilt, and every own script passing).
+committed views byte-identical to those rebuilt, and every own script passing;
+one session of its clock report failed with "incomplete command" because
+``scripts/clock_report.tcl`` was being edited while it read it, and all six
+sessions passed when run again with the edited script).
 
 Cone diff
 ---------
@@ -125,7 +128,7 @@ Record was written, not compared, since no 1.1 figures existed before.
      - 52.59 mW
    * - link-down ratio (``scripts/power_ratio.sh``)
      - 3.6%
-     - LINKDOWN11
+     - 3.6% (0.937 of 26.184 mW)
    * - clk_samp insertion, skew, trunk, SS (``make clock_report``)
      - 277.1, 50.4, 77.5 ps
      - 277.2, 50.4, 77.5 ps
@@ -161,4 +164,6 @@ in func and shift at SS, TT and FF (6,479 clock-path pins, worst 81.5 ps at
 SS), floorplan and chain order (18 chains, 5,221 scan flops, no chain visits a
 leaf twice), gated and SLVT shares, hold buffers (17 on shift paths, bound
 100), worst paths and root-gate reports, scan shift through all 18 chains,
-power ratio and the view check. OWNSCRIPTS11
+power ratio (3.6%, with its bad input failing as it must) and the view check
+on the 1.1 views. Every one passed; the target ended with "1.1 own scripts:
+PASS".

@@ -118,7 +118,7 @@ commit `b6933f6`) on the 1.0 database of the working build, judged by
 | Standard-cell area, utilization | 8,744.8 um², 56.60% | 8,765.6 um², 56.70% |
 | Setup slack, func, SS / TT / FF | +24.9 / +274.3 / +407.3 ps | +24.9 / +274.3 / +407.3 ps |
 | Hold slack, SS / TT / FF | +17.6 / +17.6 / +8.8 ps | +17.5 / +17.2 / +8.5 ps |
-| Workload power | 52.6 mW | 52.6 mW |
+| Workload power, link-down ratio | 52.6 mW, 3.6% | 52.6 mW, 3.6% |
 | clk_samp insertion, skew, trunk (SS, `make clock_report`) | 277.1, 50.4, 77.5 ps | 277.2, 50.4, 77.5 ps |
 | Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps | 81.5 / 77.6 / 78.8 ps |
 | Cells added, removed, moved, resized | | 197, 15, 0, 0 (bounds 240, 60, 0) |
@@ -284,7 +284,10 @@ What is closed:
   resized; its sign-off passes every check (bench with the new tests,
   gatesim, coverage, mutants, equivalence with the resynthesized patched RTL,
   rtl, frozen, slack in both modes at SS, TT and FF, DRC, LVS, IR, power,
-  rebuilt views) but one goal. Every own script passed on the 1.1 layout.
+  rebuilt views) but one goal. Every own script passed on the 1.1 layout,
+  and the flow's worst-path report reads the same +8.5 ps hold as sign-off.
+- CI: `.ci/run` with an empty HOME in a fresh clone of `e9e54c6` passed 10
+  of 10 in 1,442 s, with the 1.1 own scripts running beside it.
 - The flow's own hold report read +6.9 ps on `scan_in[1]` where sign-off
   read +8.8 ps: the worst-path, gate and clock reports read the constraints
   before the parasitics, so the port budgets counted from a mean clock
