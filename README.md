@@ -30,9 +30,10 @@ come from the runs named in each row, and the table of runs is in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit `6d1766c`, signed off by run `release_6d1766c`. The
-commits after it change only documents and run records, and were not run
-again. It holds:
+Release 1.0 is commit `6d1766c`, signed off by run `release_6d1766c`. Its RTL,
+bench, constraints and flow stages are unchanged in later commits, which add
+release 1.1 (`eco/`, its sign-off configuration and make targets) and fix the
+read order of three report scripts. It holds:
 
 - the RTL (frozen at `3cc69bc`), the bit-accurate model, the generated test
   cases and the self-checking testbench;
