@@ -269,8 +269,13 @@ The ECO stage (``eco/apply.tcl``) runs on the routed 1.0 database:
 4. New cells are placed at the centroid of their 1.0 pins and legalized with
    every 1.0 cell locked; the fill cells in their way are removed and the gaps
    filled again.
-5. Touched nets are routed again incrementally; only the ECO's own paths are
-   repaired; then parasitics, GDS and the 1.1 views are written.
+5. Touched nets are routed again: global routing updates them incrementally,
+   and the detailed router then routes only the ECO's nets, with every other
+   routed net held (``eco/route_held.tcl``: its wire is set aside untouched, its
+   shapes stand in as special wires, which the router takes as fixed, and it
+   gets its own wire back afterwards; the stage stops if a held wire changed).
+   Only the ECO's own paths are repaired, routed the same way; then parasitics,
+   GDS and the 1.1 views are written.
 
 The cone diff of the patched synthesis (the patched RTL synthesized with the
 1.0 settings and compared with the 1.0 synthesis, ``make eco_diff``) finds four

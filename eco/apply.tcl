@@ -308,7 +308,8 @@ foreach inst $added {
   note "placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
-# Take the wires off each net whose pins changed or whose cells moved, and route them again
+# Take the wires off each net whose pins changed or whose cells moved, and route them again with
+# every other net held (eco/route_held.tcl)
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -334,11 +335,13 @@ foreach net [$block getNets] {
   }
 }
 note "[llength $rerouted] nets to route again, $moved 1.0 cells moved"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco11.rpt
-detailed_route -output_drc $::env(REPORTS)/eco11_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
+source eco/route_held.tcl
+set released [route_held $rerouted $::env(REPORTS)/congestion_eco11.rpt $::env(REPORTS)/eco11_drc.rpt]
+foreach name $released {
+  note "released held net $name and routed it again"
 }
+note "routed [llength $rerouted] nets with every other net held; released [llength $released] held nets"
+lappend rerouted {*}$released
 
 # Fill the rows again
 filler_placement $fill_cells

@@ -122,7 +122,7 @@ if {$ours == 0 && $electrical == 0} {
   }
 
   # Route again each net whose pins changed
-  set rerouted 0
+  set rerouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -133,15 +133,16 @@ if {$ours == 0 && $electrical == 0} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      incr rerouted
+      lappend rerouted $name
     }
   }
-  note "$count buffers added, $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco11_repair.rpt
-  detailed_route -output_drc $::env(REPORTS)/eco11_repair_drc.rpt -verbose 1
-  if {![design_is_routed]} {
-    error "eco repair: nets are left unrouted"
+  note "$count buffers added, [llength $rerouted] nets to route again"
+  source eco/route_held.tcl
+  set released [route_held $rerouted $::env(REPORTS)/congestion_eco11_repair.rpt $::env(REPORTS)/eco11_repair_drc.rpt]
+  foreach name $released {
+    note "released held net $name and routed it again"
   }
+  note "routed [llength $rerouted] nets with every other net held; released [llength $released] held nets"
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
