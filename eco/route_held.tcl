@@ -9,9 +9,9 @@
 # with every net as it is, so that its incremental update sees the layout as it was.
 #
 # The first round stops after a few router iterations. If violations are left, the held nets that they
-# name (a held wire across a new pin, say) are released: their wires are taken off and they are routed
-# with the ECO's nets in the next round, within their own guides. The last round runs the router to
-# its end and must leave no violation.
+# name (a held wire across a new pin, say) are released: their wires and guides are taken off, global
+# routing gives them new guides, and they are routed with the ECO's nets in the next round. The last
+# round runs the router to its end and must leave no violation.
 #
 # route_held NETS CONGESTION_REPORT DRC_REPORT: NETS are the names of the nets to route (their wires
 # already destroyed). Returns the list of held nets that were released and routed again.
@@ -48,13 +48,13 @@ proc held_shapes {net wire} {
   return $count
 }
 
-# A wire's fingerprint: its size, length, and a checksum of its encoded path
+# A wire's fingerprint: its size and a checksum of its encoded path
 proc wire_print {wire} {
   set words {}
   for {set i 0} {$i < [$wire length]} {incr i} {
     lappend words [$wire getOpcode $i] [$wire getData $i]
   }
-  list [$wire length] [$wire count] [$wire getLength] [zlib crc32 [join $words ,]]
+  list [$wire length] [$wire count] [zlib crc32 [join $words ,]]
 }
 
 proc save_guides {net} {
@@ -103,6 +103,31 @@ proc reported_nets {report routed} {
   list $violations [dict keys $names]
 }
 
+# Drop the access points that the 1.0 route left in the database. The router reads them back for
+# every pin, and on writing its own it crashed on those of held pins, which it does not compute.
+proc clear_access_points {} {
+  set last 0
+  foreach inst [$::block getInsts] {
+    set last [expr {max($last, [$inst getPinAccessIdx])}]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      for {set index 0} {$index <= $last} {incr index} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+  set count 0
+  foreach point [$::block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr count
+  }
+  return $count
+}
+
 proc route_round {routed drc_report end_iteration} {
   set held {}
   set shapes 0
@@ -121,6 +146,7 @@ proc route_round {routed drc_report end_iteration} {
   }
   puts "eco: holding [llength $held] nets ($shapes shapes as special wires), routing [dict size $routed]"
 
+  clear_access_points
   if {$end_iteration eq ""} {
     detailed_route -output_drc $drc_report -verbose 1
   } else {
@@ -163,13 +189,17 @@ proc route_held {nets congestion_report drc_report} {
     if {$round == [llength $rounds] - 1} {
       error "eco: $violations violations are left after the last round (see $report)"
     }
+    global_route -start_incremental
     foreach name $names {
       set net [$::block findNet $name]
       odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+      grt::add_net_to_route $net
       dict set routed $name 1
       lappend released $name
       puts "eco: released held net $name"
     }
+    global_route -end_incremental -congestion_report_file [file rootname $congestion_report]_round$round.rpt
   }
   file copy -force $report $drc_report
 
