@@ -342,16 +342,21 @@ $(ECO_OUT)/diff/patch.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/1_synth.odb eco/cone_diff
 	python3 eco/cone_diff.py $(ECO_OUT)/diff/old.json $(ECO_OUT)/diff/new.json $(ECO_OUT)/diff $(ECO_LIBS)
 
 # Apply the cones to the routed 1.0 database, then repair only the ECO's paths on extracted wires
-$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl $(FLOW_TCL)
+$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl eco/route_held.tcl $(FLOW_TCL)
 	@mkdir -p $(ECO_OUT)/reports $(ECO_SRC)/build/start
 	cp $(DB)/final.odb $(ECO_SRC)/build/start/final.odb
 	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
 
-$(ECO_OUT)/1_apply.spef: $(ECO_OUT)/1_apply.odb flow/extract.tcl
-	STAGE_IN=$< SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/1_apply_extract.log; exit $${PIPESTATUS[0]}
+# Second routing round in a session of its own: release the held nets that the first round's
+# violations name, and route to the end
+$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/reroute.tcl eco/route_held.tcl
+	$(call ECO_RUN,$<,$@) $(OPENROAD) eco/reroute.tcl 2>&1 | tee $(ECO_OUT)/2_route.log; exit $${PIPESTATUS[0]}
 
-$(ECO_OUT)/final.odb: $(ECO_OUT)/1_apply.spef eco/repair.tcl
-	$(call ECO_RUN,$(ECO_OUT)/1_apply.odb,$@) SPEF=$(ECO_OUT)/1_apply.spef \
+$(ECO_OUT)/2_route.spef: $(ECO_OUT)/2_route.odb flow/extract.tcl
+	STAGE_IN=$< SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/2_route_extract.log; exit $${PIPESTATUS[0]}
+
+$(ECO_OUT)/final.odb: $(ECO_OUT)/2_route.spef eco/repair.tcl eco/route_held.tcl
+	$(call ECO_RUN,$(ECO_OUT)/2_route.odb,$@) SPEF=$(ECO_OUT)/2_route.spef \
 	  $(OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_OUT)/final.log; exit $${PIPESTATUS[0]}
 
 # Stream, extract and write the 1.1 views as for 1.0

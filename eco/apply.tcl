@@ -309,7 +309,8 @@ foreach inst $added {
 }
 
 # Take the wires off each net whose pins changed or whose cells moved, and route them again with
-# every other net held (eco/route_held.tcl)
+# every other net held (eco/route_held.tcl); the first round stops after the router's seventh
+# iteration, and eco/reroute.tcl runs the second
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -336,12 +337,8 @@ foreach net [$block getNets] {
 }
 note "[llength $rerouted] nets to route again, $moved 1.0 cells moved"
 source eco/route_held.tcl
-set released [route_held $rerouted $::env(REPORTS)/congestion_eco11.rpt $::env(REPORTS)/eco11_drc.rpt]
-foreach name $released {
-  note "released held net $name and routed it again"
-}
-note "routed [llength $rerouted] nets with every other net held; released [llength $released] held nets"
-lappend rerouted {*}$released
+lassign [route_held $rerouted "" $::env(REPORTS)/eco11_drc_round0.rpt 6] violations released
+note "routed [llength $rerouted] nets with every other net held; $violations violations left for the second round"
 
 # Fill the rows again
 filler_placement $fill_cells

@@ -138,11 +138,12 @@ if {$ours == 0 && $electrical == 0} {
   }
   note "$count buffers added, [llength $rerouted] nets to route again"
   source eco/route_held.tcl
-  set released [route_held $rerouted $::env(REPORTS)/congestion_eco11_repair.rpt $::env(REPORTS)/eco11_repair_drc.rpt]
-  foreach name $released {
-    note "released held net $name and routed it again"
+  lassign [route_held $rerouted "" $::env(REPORTS)/eco11_repair_drc.rpt ""] violations released
+  if {$violations} {
+    error "eco repair: $violations router violations left (see $::env(REPORTS)/eco11_repair_drc.rpt)"
   }
-  note "routed [llength $rerouted] nets with every other net held; released [llength $released] held nets"
+  check_routed $rerouted
+  note "routed [llength $rerouted] nets with every other net held"
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

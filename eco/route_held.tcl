@@ -5,16 +5,20 @@
 # its wire is detached from the net and stays aside untouched, its shapes stand in as special wires,
 # which the router takes as fixed, its route guides are set aside (the router would read them as a net
 # to route), and the net is marked special. After the route the special wires go, each net gets its
-# own wire and guides back, and the stage stops if any held wire changed. Global routing runs first,
-# with every net as it is, so that its incremental update sees the layout as it was.
+# own wire and guides back, and the stage stops if any held wire changed.
 #
-# The first round stops after a few router iterations. If violations are left, the held nets that they
-# name (a held wire across a new pin, say) are released: their wires and guides are taken off, global
-# routing gives them new guides, and they are routed with the ECO's nets in the next round. The last
-# round runs the router to its end and must leave no violation.
+# A held wire can stand where a new pin needs its access: the router then leaves violations that name
+# that net. Such nets are released in a second round: their wires and guides are taken off, global
+# routing gives them new guides, and they are routed with the ECO's nets. The router keeps what it read
+# of the design from one call to the next in a session (the held wires of a first call still stood in a
+# second), so each round runs in a session of its own: the first in eco/apply.tcl, the second in
+# eco/reroute.tcl.
 #
-# route_held NETS CONGESTION_REPORT DRC_REPORT: NETS are the names of the nets to route (their wires
-# already destroyed). Returns the list of held nets that were released and routed again.
+# route_held NETS PREVIOUS_REPORT DRC_REPORT END_ITERATION: NETS are the names of the nets to route
+# (their wires already destroyed or routed before); the held nets that PREVIOUS_REPORT (a router
+# report, or "") names are released first; END_ITERATION ("" for the router's own end) stops the
+# router early. Global routing must have been started incrementally. Returns the number of violations
+# left and the names of the released nets.
 
 proc held_shapes {net wire} {
   set swire [odb::dbSWire_create $net ROUTED]
@@ -170,26 +174,15 @@ proc route_round {routed drc_report end_iteration} {
   }
 }
 
-proc route_held {nets congestion_report drc_report} {
-  global_route -end_incremental -congestion_report_file $congestion_report
+proc route_held {nets previous_report drc_report end_iteration} {
   set routed [dict create]
   foreach name $nets {
     dict set routed $name 1
   }
   set released {}
-  set rounds {6 6 {}}
-  for {set round 0} {$round < [llength $rounds]} {incr round} {
-    set report [file rootname $drc_report]_round$round.rpt
-    route_round $routed $report [lindex $rounds $round]
-    lassign [reported_nets $report $routed] violations names
-    puts "eco: round $round left $violations violations, naming [llength $names] held nets"
-    if {$violations == 0} {
-      break
-    }
-    if {$round == [llength $rounds] - 1} {
-      error "eco: $violations violations are left after the last round (see $report)"
-    }
-    global_route -start_incremental
+  if {$previous_report ne ""} {
+    lassign [reported_nets $previous_report $routed] violations names
+    puts "eco: the previous round left $violations violations, naming [llength $names] held nets"
     foreach name $names {
       set net [$::block findNet $name]
       odb::dbWire_destroy [$net getWire]
@@ -199,11 +192,17 @@ proc route_held {nets congestion_report drc_report} {
       lappend released $name
       puts "eco: released held net $name"
     }
-    global_route -end_incremental -congestion_report_file [file rootname $congestion_report]_round$round.rpt
   }
-  file copy -force $report $drc_report
+  global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
 
-  foreach name [dict keys $routed] {
+  route_round $routed $drc_report $end_iteration
+  lassign [reported_nets $drc_report $routed] violations names
+  puts "eco: $violations violations left, naming [llength $names] held nets"
+  list $violations $released
+}
+
+proc check_routed {nets} {
+  foreach name $nets {
     set net [$::block findNet $name]
     if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       error "eco: net $name is left unrouted"
@@ -212,5 +211,4 @@ proc route_held {nets congestion_report drc_report} {
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
-  return $released
 }
