@@ -8,8 +8,9 @@
 # own wire and guides back, and the stage stops if any held wire changed.
 #
 # A held wire can stand where a new pin needs its access: the router then leaves violations that name
-# that net. Such nets are released in a second round: their wires and guides are taken off, global
-# routing gives them new guides, and they are routed with the ECO's nets. The router keeps what it read
+# that net. Such nets are released in a second round: their wires are taken off, and they are routed
+# with the ECO's nets within their 1.0 guides (their pins did not change; incremental global routing
+# gave them no new guides, grt::add_net_to_route notwithstanding). The router keeps what it read
 # of the design from one call to the next in a session (the held wires of a first call still stood in a
 # second), so each round runs in a session of its own: the first in eco/apply.tcl, the second in
 # eco/reroute.tcl.
@@ -186,8 +187,6 @@ proc route_held {nets previous_report drc_report end_iteration} {
     foreach name $names {
       set net [$::block findNet $name]
       odb::dbWire_destroy [$net getWire]
-      $net clearGuides
-      grt::add_net_to_route $net
       dict set routed $name 1
       lappend released $name
       puts "eco: released held net $name"
