@@ -347,10 +347,21 @@ $(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl 
 	cp $(DB)/final.odb $(ECO_SRC)/build/start/final.odb
 	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
 
-# Second routing round in a session of its own: release the held nets that the first round's
-# violations name, and route to the end
+# Further routing rounds, each in a session of its own: release the held nets that the previous
+# round's violations name and route again, until a round leaves no violation (at most four rounds)
+ECO_ROUNDS := 1 2 3 4
 $(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/reroute.tcl eco/route_held.tcl
-	$(call ECO_RUN,$<,$@) $(OPENROAD) eco/reroute.tcl 2>&1 | tee $(ECO_OUT)/2_route.log; exit $${PIPESTATUS[0]}
+	@in=$<; for round in $(ECO_ROUNDS); do \
+	  out=$(ECO_OUT)/2_route_round$$round.odb; \
+	  STAGE_IN=$$in STAGE_OUT=$$out REPORTS=$(ECO_OUT)/reports ECO_REPORT=$(ECO_OUT)/2_route_round$$round.txt ROUND=$$round \
+	    $(OPENROAD) eco/reroute.tcl > $(ECO_OUT)/2_route_round$$round.log 2>&1 || \
+	    { tail -n 20 $(ECO_OUT)/2_route_round$$round.log; exit 1; }; \
+	  grep "^eco reroute: round" $(ECO_OUT)/2_route_round$$round.log; \
+	  in=$$out; \
+	  if ! grep -q "^violation type" $(ECO_OUT)/reports/eco11_drc_round$$round.rpt; then \
+	    cp $$out $@ && cp $(ECO_OUT)/2_route_round$${round}_touched.tcl $(ECO_OUT)/2_route_touched.tcl && exit 0; \
+	  fi; \
+	done; echo "eco: violations left after round $$round"; exit 1
 
 $(ECO_OUT)/2_route.spef: $(ECO_OUT)/2_route.odb flow/extract.tcl
 	STAGE_IN=$< SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/2_route_extract.log; exit $${PIPESTATUS[0]}

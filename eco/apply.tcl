@@ -337,6 +337,12 @@ foreach net [$block getNets] {
 }
 note "[llength $rerouted] nets to route again, $moved 1.0 cells moved"
 source eco/route_held.tcl
+foreach name [nets_over_cells $added 30 $rerouted] {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  lappend rerouted $name
+  note "released $name, whose wires run within 30 nm of a new cell's M1 or M2"
+}
 lassign [route_held $rerouted "" $::env(REPORTS)/eco11_drc_round0.rpt 6] violations released
 note "routed [llength $rerouted] nets with every other net held; $violations violations left for the second round"
 

@@ -1,9 +1,11 @@
-# Second routing round of the ECO, in a session of its own (eco/route_held.tcl says why)
+# A further routing round of the ECO, in a session of its own (eco/route_held.tcl says why)
 #
-# Reads the database of eco/apply.tcl and its first round's router report. If that report is clean,
-# the database passes through. Otherwise the held nets that the report names are released, routed
-# with the ECO's nets and every other net held, and the router runs to its end; a violation left is
-# an error. The names that the repair may touch gain the released nets.
+# Reads the database of the previous round (eco/apply.tcl for round 1) and that round's router report
+# (REPORTS/eco11_drc_round<ROUND-1>.rpt). If that report is clean, the database passes through.
+# Otherwise the held nets that the report names are released and routed with the ECO's nets and every
+# other net held, for at most twelve router iterations; the report of this round is written beside
+# it, and make runs another round until one is clean (Makefile, stage 2_route). The names that the
+# repair may touch gain the released nets.
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -18,22 +20,24 @@ proc note {text} {
   flush $::report
 }
 
-set first $::env(REPORTS)/eco11_drc_round0.rpt
-lassign [reported_nets $first [dict create]] violations _
+set round $::env(ROUND)
+set previous $::env(REPORTS)/eco11_drc_round[expr {$round - 1}].rpt
+set current $::env(REPORTS)/eco11_drc_round$round.rpt
+lassign [reported_nets $previous [dict create]] violations _
 if {$violations == 0} {
-  note "the first round left no violation; the database passes through"
+  file copy -force $previous $current
+  note "round $round: the previous round left no violation; the database passes through"
 } else {
   global_route -start_incremental
-  lassign [route_held $eco_nets $first $::env(REPORTS)/eco11_drc_round1.rpt ""] violations released
+  lassign [route_held $eco_nets $previous $current 12] violations released
   foreach name $released {
-    note "released held net $name and routed it again"
+    note "round $round: released held net $name and routed it again"
   }
-  if {$violations} {
-    error "eco reroute: $violations router violations left (see $::env(REPORTS)/eco11_drc_round1.rpt)"
-  }
-  check_routed [concat $eco_nets $released]
-  note "routed [llength $eco_nets] ECO nets and [llength $released] released nets with every other net held, no violation left"
   lappend eco_nets {*}$released
+  note "round $round: routed [llength $eco_nets] nets with every other net held, $violations violations left"
+}
+if {$violations == 0} {
+  check_routed $eco_nets
 }
 
 write_db $::env(STAGE_OUT)

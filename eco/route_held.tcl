@@ -21,6 +21,124 @@
 # router early. Global routing must have been started incrementally. Returns the number of violations
 # left and the names of the released nets.
 
+# Lengthening of held segments at each end, in database units (nm): the corner-to-corner spacing
+# of M2 to M4
+set held_extension 20
+
+# The M1 and M2 shapes of a placed cell (signal pins and obstructions; the supply rails are shared with
+# the cells beside it), as {layer x1 y1 x2 y2}
+proc cell_shapes {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x0 y0
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set shapes {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} {
+      continue
+    }
+    set bx1 [$box xMin]
+    set by1 [$box yMin]
+    set bx2 [$box xMax]
+    set by2 [$box yMax]
+    switch -- $orient {
+      R0 {lassign [list $bx1 $by1 $bx2 $by2] x1 y1 x2 y2}
+      MX {lassign [list $bx1 [expr {$height - $by2}] $bx2 [expr {$height - $by1}]] x1 y1 x2 y2}
+      MY {lassign [list [expr {$width - $bx2}] $by1 [expr {$width - $bx1}] $by2] x1 y1 x2 y2}
+      R180 {lassign [list [expr {$width - $bx2}] [expr {$height - $by2}] [expr {$width - $bx1}] [expr {$height - $by1}]] x1 y1 x2 y2}
+      default {error "eco: cell [$inst getName] has orientation $orient"}
+    }
+    lappend shapes [list [$layer getName] [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+  }
+  return $shapes
+}
+
+# Routed nets, other than SKIP, whose M1 or M2 wires or vias come within MARGIN of the M1 or M2 shapes of
+# the cells INSTS. The router takes a held wire and a cell as two fixed things and never checks one
+# against the other, so such a net would stay across a new cell (run eco_f13455a left three held wires
+# shorted to the new flops' M2). These nets are routed with the ECO's nets.
+proc nets_over_cells {insts margin skip} {
+  set bin 2000
+  set bins [dict create]
+  foreach inst $insts {
+    foreach shape [cell_shapes $inst] {
+      lassign $shape layer x1 y1 x2 y2
+      for {set bx [expr {($x1 - $margin) / $bin}]} {$bx <= ($x2 + $margin) / $bin} {incr bx} {
+        for {set by [expr {($y1 - $margin) / $bin}]} {$by <= ($y2 + $margin) / $bin} {incr by} {
+          dict lappend bins "$layer,$bx,$by" [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+  set skipped [dict create]
+  foreach name $skip {
+    dict set skipped $name 1
+  }
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $skipped [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$path_shape cget -layer] getName]]
+        }
+        set x1 [expr {[$shape xMin] - $margin}]
+        set y1 [expr {[$shape yMin] - $margin}]
+        set x2 [expr {[$shape xMax] + $margin}]
+        set y2 [expr {[$shape yMax] + $margin}]
+        foreach layer $layers {
+          if {$layer ni {M1 M2}} {
+            continue
+          }
+          for {set bx [expr {$x1 / $bin}]} {!$hit && $bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {!$hit && $by <= $y2 / $bin} {incr by} {
+              if {![dict exists $bins "$layer,$bx,$by"]} {
+                continue
+              }
+              foreach box [dict get $bins "$layer,$bx,$by"] {
+                lassign $box cx1 cy1 cx2 cy2
+                if {$x2 > $cx1 && $x1 < $cx2 && $y2 > $cy1 && $y1 < $cy2} {
+                  set hit 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 proc held_shapes {net wire} {
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::dbWirePathItr]
@@ -42,7 +160,21 @@ proc held_shapes {net wire} {
         }
         odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
       } else {
-        odb::dbSBox_create $swire [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        # The router judges a special wire by fewer rules than a signal wire: it kept no corner-to-corner
+        # spacing to the ends of held wires (sign-off's routing and DRC checks found 95 such cases in
+        # run eco_f13455a). So each held segment stands in lengthened at both ends by ::held_extension.
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        if {$x2 - $x1 >= $y2 - $y1} {
+          incr x1 -$::held_extension
+          incr x2 $::held_extension
+        } else {
+          incr y1 -$::held_extension
+          incr y2 $::held_extension
+        }
+        odb::dbSBox_create $swire [$path_shape cget -layer] $x1 $y1 $x2 $y2 NONE
       }
       incr count
     }
