@@ -271,11 +271,21 @@ The ECO stage (``eco/apply.tcl``) runs on the routed 1.0 database:
    filled again.
 5. Touched nets are routed again: global routing updates them incrementally,
    and the detailed router then routes only the ECO's nets, with every other
-   routed net held (``eco/route_held.tcl``: its wire is set aside untouched, its
-   shapes stand in as special wires, which the router takes as fixed, and it
-   gets its own wire back afterwards; the stage stops if a held wire changed).
-   Only the ECO's own paths are repaired, routed the same way; then parasitics,
-   GDS and the 1.1 views are written.
+   routed net held (``eco/route_held.tcl``: its wire is set aside untouched,
+   its shapes stand in as special wires, which the router takes as fixed,
+   lengthened by 20 nm at each end since the router keeps no corner spacing
+   to a special wire, and it gets its own wire back afterwards; the stage
+   stops if a held wire changed). A held net whose wires run within 30 nm of
+   a new cell's M1 or M2 is routed with the ECO's nets from the start, since
+   the router never checks a held wire against a cell. The first round stops
+   after seven router iterations; each further round runs in a session of its
+   own (``eco/reroute.tcl``), releases the held nets that the previous round's
+   violations name, and routes them within their 1.0 guides, until a round
+   leaves no violation (at most four). Only the ECO's own paths are repaired,
+   routed the same way; then parasitics, GDS and the 1.1 views are written.
+   These routing steps came after the bounds below: the first run, with
+   nothing held, rerouted 120 neighbours (run ``eco_2c16aff``), and the bounds
+   were kept.
 
 The cone diff of the patched synthesis (the patched RTL synthesized with the
 1.0 settings and compared with the 1.0 synthesis, ``make eco_diff``) finds four

@@ -110,3 +110,21 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,765.6
+   * - `eco_f13455a <eco_1_1.rst>`_
+     - ``f13455a`` (views of ``a60a1d5``)
+     - 1.1 ECO routed with every other net held, sign-off: goals met (``nets_rerouted`` 407), routing, DRC and LVS fail (held wires across the new flops, corner spacing)
+     - +24.9
+     - 0
+     - +8.6
+     - 0
+     - 31 markers
+     - 8,765.6
+   * - `eco_e21c392 <eco_1_1.rst>`_
+     - ``e21c392``
+     - 1.1 ECO routed with every other net held, held wires near new cells released first, four routing rounds; sign-off: goals met (``nets_rerouted`` 432), LVS clean, routing and DRC fail (corner spacing)
+     - +24.9
+     - 0
+     - +8.5
+     - 0
+     - 27 markers
+     - 8,765.6

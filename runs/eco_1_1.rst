@@ -97,8 +97,8 @@ checks and failed one:
 The ECO took the wires off 371 nets, and the router rerouted 120 more to clear
 its own violations around them. The plan's bound of 450, stated before the
 run, left room for about 80 such neighbours, and it is kept: 1.1 is not signed off.
-Holding every other net while the changed nets are routed would keep the count
-to the ECO's own nets. Lock was not applicable in the copy; ``signoff run
+Holding every other net while the changed nets are routed was tried next
+(section Routing with every other net held). Lock was not applicable in the copy; ``signoff run
 signoff/doppler_tracker_eco.toml --only lock`` in the source checkout passed.
 Record was written, not compared, since no 1.1 figures existed before.
 
@@ -167,3 +167,123 @@ leaf twice), gated and SLVT shares, hold buffers (17 on shift paths, bound
 power ratio (3.6%, with its bad input failing as it must) and the view check
 on the 1.1 views. Every one passed; the target ended with "1.1 own scripts:
 PASS".
+
+Routing with every other net held
+---------------------------------
+
+Run ``eco_2c16aff`` missed the goal ``nets_rerouted`` (491 against the plan's
+450) because the detailed router rerouted 120 neighbours of the 371 nets the
+ECO unwired. The ECO's routing was changed so that the router can touch only
+the ECO's nets (``eco/route_held.tcl``): for the detailed route each other
+routed net is held, its wire detached and set aside untouched, its shapes
+standing in as special wires (which the router takes as fixed), its guides
+set aside, and it gets its own wire back afterwards; the stage stops if a held
+wire's encoded path changed. The bound of 450 was kept. The steps below were
+run in the working build on the 1.0 final database and the cone diff of run
+``eco_2c16aff`` (the patch is unchanged), eight threads unless stated.
+
+- First form (commit ``dfb1da5``): the router crashed (signal 11 in
+  ``updateDbAccessPoints``) when it wrote its access points back over those
+  the 1.0 route had left for held pins. The stage now drops the 1.0 access
+  points before each detailed route.
+- Rounds in one session (commit ``a5e3bde``, six threads): the first round
+  left 36 violations that named 21 held nets; after they were released, the
+  second call of the router in the same session reported the same 36
+  violations at the same places, and read the released nets' restored guides
+  as not connected (DRT-0218). The router keeps what it read of the design from
+  one call to the next, so each round now runs in a session of its own
+  (``eco/apply.tcl`` for the first, ``eco/reroute.tcl``, make stage
+  ``2_route``, for the second). Incremental global routing gave the released
+  nets no new guides, so they are routed within their 1.0 guides (their pins
+  did not move).
+- Working run ``eco_f13455a`` (commit ``f13455a``; the first round with the
+  apply stage of ``0f9694d``, whose first round is the same, the second round
+  with seven threads): the first round stopped after the router's seventh
+  iteration with 36 violations naming 21 held nets; the second round routed
+  the 371 nets and those 21 to no violation in 583 s (9.5 GB), against 2,561 s
+  and 22.8 GB for the whole apply stage of ``eco_2c16aff``. No ECO path came
+  within the repair margin. Sign-off of 1.1 (``signoff run
+  signoff/doppler_tracker_eco.toml`` in the patched copy of ``a60a1d5``)
+  passed the goals (``nets_rerouted`` 407: the 392 routed nets and the 15
+  nets of removed cells), record 27 of 27, rebuilt 3 of 3 (with the timing
+  models of this run committed in ``a60a1d5``), frozen, equivalence, bench and
+  the rest, and failed three checks: routing (114 violations: corner-to-corner
+  spacing on M2 to M4, three end-of-line keep-outs, 13 shorts), DRC (11 M2 and
+  20 M3 corner-to-corner spacing markers) and LVS (6 shorts). The router judges
+  a special wire by fewer rules than a signal wire, so it kept no corner
+  spacing to the ends of held wires, and it never checks one fixed thing
+  against another, so held wires that ran over the fill where the new flops
+  now stand stayed across their M2 (the held nets ``u_loop/_0650_``,
+  ``u_loop/_0045_``, ``u_reg_port/_0295_`` among them). This layout is not
+  usable.
+- A third session that ran the router on that layout with nothing held (a
+  scratch script, not kept) cleared the violations but changed 197 nets, 143
+  of them beyond the ECO's 392, and the clock trunks of ``clk_loop``,
+  ``clk_search`` and ``clk_tune`` among them: about 550 in all.
+
+Run eco_e21c392
+---------------
+
+The ECO stages of commit ``e21c392`` in the working build: ``eco/apply.tcl``
+and the rounds of ``eco/reroute.tcl`` run by hand with the commands of make's
+stages (the same scripts, eight threads), then ``make eco_final eco_views``
+from the routed database on. The apply stage routed 15 held nets with the
+ECO's 371 from the start, whose wires ran within 30 nm of a new cell's M1 or
+M2 (among them the seven that run ``eco_f13455a`` left shorted), and rounds of
+the router released more:
+
+.. code-block:: text
+
+   round 0 (apply, 845 s, 10.9 GB): routing 386, 59 violations naming 28 held nets
+   round 1 (about 12 min):          routing 414, 6 violations naming 2 held nets
+   round 2 (about 11 min):          routing 416, 1 violation naming 1 held net
+   round 3 (about 8 min):           routing 417, no violation
+   eco repair: after the ECO: setup WNS 24.9 ps, hold WNS 8.8 ps, 0 slew and 0 capacitance misses
+   eco repair: no repair needed, the ECO'd layout passes through
+
+Sign-off of 1.1 (``signoff run signoff/doppler_tracker_eco.toml`` in the
+patched copy of ``e21c392``, with the timing models of this run in its
+``views/1.1``, as committed after it) passed 28 checks and failed two:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       27 of 27 items passed
+   FAIL  drc          3 of 6 items passed
+           fail rule/M2.S.6: 17 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           fail rule/M3.S.6: 8 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+           fail rule/V1.S.3: 2 of 'Min. corner-to-corner spacing between two V1 instances ...'
+   FAIL  routing      4 of 8 items passed
+           fail rules/Corner_Spacing/M2: 62, M3: 38, M4: 1; Lef58EolKeepOut/M2: 3
+   SIGNOFF FAIL doppler_tracker_eco (not signed off): 28 passed; failed: routing, drc
+
+Figures: 197 cells added, 15 removed, 0 moved, 0 resized, ``nets_rerouted``
+432 (bound 450: met), setup +24.9 ps and hold +8.5 ps (worst over the modes
+and corners), 8,765.6 um2, 52.59 mW. LVS is clean now (the shorts of
+``eco_f13455a`` are gone), but lengthening the held segments did not remove
+the corner-to-corner spacing markers: most lie between an ECO wire and the
+side or a via of a held wire, which the lengthening does not cover, and some
+between two ECO wires that the router placed against a held shape. So this
+layout is not clean either, and 1.1 stays unsigned. What is left to try: keep
+the held shapes as they are but give the router's own check a pass in a last
+session with only the nets that sign-off's routing check names released (the
+unheld cleanup of all nets changed 143 neighbours, too many), or place the new
+cells away from the held wires in the first place.
+
+Own scripts on this layout (``make eco_scripts``, run from the working
+checkout on the outputs of ``eco_e21c392``): the clock report in func and
+shift at SS, TT and FF (6,479 clock-path pins, worst 81.5 / 77.6 / 78.8 ps at
+SS / TT / FF, limit 100), floorplan and chain order (18 chains, 5,221 scan
+flops, chain 8 with 290 flops and chain 16 with 574, no chain visiting a leaf
+twice), gated and SLVT shares, hold buffers (17 on shift paths, bound 100),
+worst paths (hold +8.5 ps at FF in func) and the root-gate reports, and scan
+shift through all 18 chains passed. The power ratio and the view check were
+still running when this record was written; their results are not reported
+here. The layout picture ``runs/layout_1_1.png`` is still that of run
+``eco_2c16aff``.

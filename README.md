@@ -16,9 +16,11 @@ two modes (functional and scan shift).
 
 Release 1.1, which adds a sticky loss-of-lock flag as a functional ECO on the
 routed 1.0 database, is built and checked in the working build but **not
-signed off**: its sign-off run passes every check except one goal, the count
-of rerouted nets (491 against the plan's bound of 450), and it has not yet been
-run from a clean checkout (section Release 1.1).
+signed off**: routed with nothing held it passes every sign-off check but the
+count of rerouted nets (491 against the plan's bound of 450); routed with every
+other net held it meets that bound (432) but fails sign-off's routing and DRC
+checks on corner spacing; and it has not been run from a clean checkout
+(section Release 1.1).
 
 The design is **released as 1.0** at commit `6d1766c`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
@@ -97,47 +99,63 @@ existing loop status push, so no port, address or crossing is added. The plan
 notes describe it.
 
 The 1.0 RTL, bench, constraints and flow are unchanged, and `make final` still
-builds the 1.0 database, which signed off again in this session (run
+builds the 1.0 database, which signed off again in the working build (run
 `signoff10_9c0693d`: SIGNOFF PASS, 30 checks, the committed 1.0 views
 byte-identical to those rebuilt). The change is the patch
 `eco/lock_lost.patch` (RTL and bench), applied by `make eco_src` to a copy of
 the project under `build/eco/src`. `make eco_final` synthesizes the copy with
 the 1.0 settings, finds the changed cones by function (`eco/cone_diff.py`,
 every match proved by z3), applies them to the routed 1.0 database with every
-1.0 cell in its place (`eco/apply.tcl`), and repairs only the ECO's paths on
-extracted wires (`eco/repair.tcl`; nothing needed repair). The run records
-are in `runs/eco_1_1.rst` and the picture, with the ECO's cells in red, is
-`runs/layout_1_1.png`.
+1.0 cell in its place (`eco/apply.tcl`), routes the ECO's nets with every
+other net held (`eco/route_held.tcl`, `eco/reroute.tcl`), and repairs only
+the ECO's paths on extracted wires (`eco/repair.tcl`; nothing needed repair).
+The run records are in `runs/eco_1_1.rst` and the picture, with the ECO's
+cells in red, is `runs/layout_1_1.png`.
 
-The working run `eco_2c16aff` (ECO of the RTL at commit `2c16aff`, bench of
-commit `b6933f6`) on the 1.0 database of the working build, judged by
-`signoff run signoff/doppler_tracker_eco.toml --record` in the patched copy:
+The working run `eco_e21c392` (ECO stages of commit `e21c392` on the 1.0
+database of the working build), judged by `signoff run
+signoff/doppler_tracker_eco.toml` in the patched copy, passed 28 checks and
+failed two, routing and DRC (corner-to-corner spacing between the ECO's wires
+and held wires: 104 router markers, 27 DRC markers). The goal `nets_rerouted`
+is met (432, bound 450), LVS is clean and the record and rebuilt checks pass.
+The first run, `eco_2c16aff` (nothing held), passed every check but that
+goal. Neither layout is signed off.
 
-| Figure | 1.0 (`signoff10_9c0693d`) | 1.1 (`eco_2c16aff`) |
-|---|---|---|
-| Synthesized cells, placed cells, registers | 63,406, 65,330, 5,218 | 63,603, 65,512, 5,221 |
-| Standard-cell area, utilization | 8,744.8 um², 56.60% | 8,765.6 um², 56.70% |
-| Setup slack, func, SS / TT / FF | +24.9 / +274.3 / +407.3 ps | +24.9 / +274.3 / +407.3 ps |
-| Hold slack, SS / TT / FF | +17.6 / +17.6 / +8.8 ps | +17.5 / +17.2 / +8.5 ps |
-| Workload power, link-down ratio | 52.6 mW, 3.6% | 52.6 mW, 3.6% |
-| clk_samp insertion, skew, trunk (SS, `make clock_report`) | 277.1, 50.4, 77.5 ps | 277.2, 50.4, 77.5 ps |
-| Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps | 81.5 / 77.6 / 78.8 ps |
-| Cells added, removed, moved, resized | | 197, 15, 0, 0 (bounds 240, 60, 0) |
-| Nets rerouted | | 491 (bound 450: **miss**) |
-| DRC, LVS, IR drop | 0, clean, 0.80% | 0, clean, 0.80% |
+| Figure | 1.0 (`signoff10_9c0693d`) | 1.1, nothing held (`eco_2c16aff`) | 1.1, other nets held (`eco_e21c392`) |
+|---|---|---|---|
+| Synthesized cells, placed cells, registers | 63,406, 65,330, 5,218 | 63,603, 65,512, 5,221 | 63,603, 65,512, 5,221 |
+| Standard-cell area | 8,744.8 um² | 8,765.6 um² | 8,765.6 um² |
+| Setup slack, worst (SS) | +24.9 ps | +24.9 ps | +24.9 ps |
+| Hold slack, worst (FF) | +8.8 ps | +8.5 ps | +8.5 ps |
+| Workload power | 52.60 mW | 52.59 mW | 52.59 mW |
+| Cells added, removed, moved, resized | | 197, 15, 0, 0 | 197, 15, 0, 0 (bounds 240, 60, 0) |
+| Nets rerouted | | 491 (bound 450: **miss**) | 432 (bound 450: met) |
+| Sign-off routing and DRC | clean, 0 | clean, 0 | **104 router and 27 DRC markers** (corner spacing) |
+| LVS, IR drop | clean, 0.80% | clean, 0.80% | clean, passed |
+
+The clock, power-ratio and view figures of `eco_2c16aff` (insertion 277.2 ps,
+skew 50.4 ps, worst clock-path transition 81.5 / 77.6 / 78.8 ps, link-down
+3.6%) are in `runs/eco_1_1.rst`; the own scripts on `eco_e21c392` are listed
+there with what they gave.
 
 What is still open for 1.1:
 
-- The sign-off goal `nets_rerouted` fails: 491 nets against the bound of 450
-  that the plan stated before the run. The ECO took the wires off 371 nets
-  (new nets, 1.0 nets that gained a load, the cut scan links and three clock
-  leaves), and detailed routing rerouted 120 neighbours to clear its own
-  violations, which the plan's margin underrated. The bound is kept. Routing
-  the changed nets with every other net held, then splicing their wires into
-  the database, would bound the count to the ECO's own nets.
 - 1.1 has not been run by `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout. On this machine the 1.0 flow alone took 2 h 48 min and the ECO's
-  detailed routing 30 min, which did not fit the session.
+  checkout, so it is not signed off. On this machine the 1.0 flow alone takes
+  2 h 48 min, and the ECO's routing reached its final form too late in the
+  session for a clean run to end in it. The clean run of the commit that
+  carries the routing of run `eco_e21c392` is the next step.
+- The current ECO routing (every other net held, commit `e21c392`) meets the
+  goal `nets_rerouted` (432) but leaves corner-to-corner spacing markers in
+  sign-off's routing and DRC checks: the held nets stand in as special wires,
+  which the router judges by fewer rules. The earlier routing with nothing
+  held (`eco_2c16aff`) was clean but rerouted 491 nets. The bound of 450 is
+  kept. Next: release for one more round the held nets that sign-off's routing
+  check names, or place the new cells clear of held wires
+  (`runs/eco_1_1.rst`, section Routing with every other net held).
+- `make eco_final` at this commit builds the held-net routing of run
+  `eco_e21c392`, so the 1.1 layout it makes fails sign-off's routing and DRC
+  checks; the committed 1.1 timing models come from that run.
 - Mutants: 18 of 20 control mutants are caught in the patched copy (the bar is
   14). One survivor is in a changed module, `reg_port.v` line 518 (the search
   status acknowledge's `!samp_ready_s` term held at 0). It is equivalent at
@@ -298,9 +316,11 @@ What is closed:
   where the reference register is picked again among the new flops.
 
 What is open:
-- Release 1.1 is not signed off: the goal `nets_rerouted` fails (491 against
-  450), and no clean `make signoff SIGNOFF_FLAGS=--release` run was made
-  (section Release 1.1).
+- Release 1.1 is not signed off: with nothing held the goal `nets_rerouted`
+  fails (491 against 450, run `eco_2c16aff`); with every other net held it is
+  met (432) but sign-off's routing and DRC checks fail on corner spacing (run
+  `eco_e21c392`); and no clean `make signoff SIGNOFF_FLAGS=--release` run was
+  made (section Release 1.1).
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
 - The known weaknesses listed under Release 1.0, and those under Release 1.1.
