@@ -141,10 +141,9 @@ there with what they gave.
 What is still open for 1.1:
 
 - 1.1 has not been run by `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, so it is not signed off. On this machine the 1.0 flow alone takes
-  2 h 48 min, and the ECO's routing reached its final form too late in the
-  session for a clean run to end in it. The clean run of the commit that
-  carries the routing of run `eco_e21c392` is the next step.
+  checkout, so it is not signed off. On this machine such a run takes about
+  4.5 h (the 1.0 flow alone 2 h 48 min); it is worth starting once the ECO's
+  routing passes sign-off's routing and DRC checks in the working build.
 - The current ECO routing (every other net held, commit `e21c392`) meets the
   goal `nets_rerouted` (432) but leaves corner-to-corner spacing markers in
   sign-off's routing and DRC checks: the held nets stand in as special wires,
@@ -298,7 +297,9 @@ What is closed:
 - CI: the README's test command (`.ci/run`, which runs `scripts/ci.sh`)
   passed 8 of 8 in 892 s with an empty HOME in a fresh clone of `6d1766c`
   (recorded in `runs/release_6d1766c.rst`).
-- Release 1.1 in the working build (run `eco_2c16aff`, section Release 1.1):
+- Release 1.1 in the working build with nothing held in the ECO's routing
+  (run `eco_2c16aff`, section Release 1.1; the flow now holds the other nets,
+  run `eco_e21c392`, whose routing and DRC checks fail):
   the ECO of 197 cells on the routed 1.0 database, with no 1.0 cell moved or
   resized; its sign-off passes every check (bench with the new tests,
   gatesim, coverage, mutants, equivalence with the resynthesized patched RTL,
