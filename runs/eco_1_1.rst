@@ -283,7 +283,7 @@ SS / TT / FF, limit 100), floorplan and chain order (18 chains, 5,221 scan
 flops, chain 8 with 290 flops and chain 16 with 574, no chain visiting a leaf
 twice), gated and SLVT shares, hold buffers (17 on shift paths, bound 100),
 worst paths (hold +8.5 ps at FF in func) and the root-gate reports, and scan
-shift through all 18 chains passed. The power ratio and the view check were
-still running when this record was written; their results are not reported
-here. The layout picture ``runs/layout_1_1.png`` is still that of run
+shift through all 18 chains, the power ratio (link-down 0.937 mW against
+26.184 mW, 3.6%, with its bad input failing as it must) and the view check on
+the 1.1 views passed; the target ended with "1.1 own scripts: PASS". The layout picture ``runs/layout_1_1.png`` is still that of run
 ``eco_2c16aff``.
