@@ -347,18 +347,26 @@ $(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl 
 	cp $(DB)/final.odb $(ECO_SRC)/build/start/final.odb
 	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
 
-# Further routing rounds, each in a session of its own: release the held nets that the previous
-# round's violations name and route again, until a round leaves no violation (at most four rounds)
-ECO_ROUNDS := 1 2 3 4
-$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/reroute.tcl eco/route_held.tcl
-	@in=$<; for round in $(ECO_ROUNDS); do \
+# Further routing rounds, each in a session of its own: the router's check of the previous round's
+# database (eco/check_round.tcl), then a round that releases the held nets that the previous round's
+# violations name, gives held nets fillers where the check found an ECO wire too close to them, and
+# routes again (eco/reroute.tcl); until a round leaves no violation and its check no marker (at most
+# six rounds)
+ECO_ROUNDS := 1 2 3 4 5 6
+ECO_CHECK = STAGE_IN=$(1) CHECK_REPORT=$(ECO_OUT)/reports/eco11_check_round$(2).rpt $(OPENROAD) eco/check_round.tcl \
+	> $(ECO_OUT)/2_check_round$(2).log 2>&1 || { tail -n 20 $(ECO_OUT)/2_check_round$(2).log; exit 1; }; \
+	grep "^eco check:" $(ECO_OUT)/2_check_round$(2).log
+$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/reroute.tcl eco/route_held.tcl eco/check_round.tcl
+	@$(call ECO_CHECK,$<,0); \
+	in=$<; for round in $(ECO_ROUNDS); do \
 	  out=$(ECO_OUT)/2_route_round$$round.odb; \
 	  STAGE_IN=$$in STAGE_OUT=$$out REPORTS=$(ECO_OUT)/reports ECO_REPORT=$(ECO_OUT)/2_route_round$$round.txt ROUND=$$round \
 	    $(OPENROAD) eco/reroute.tcl > $(ECO_OUT)/2_route_round$$round.log 2>&1 || \
 	    { tail -n 20 $(ECO_OUT)/2_route_round$$round.log; exit 1; }; \
 	  grep "^eco reroute: round" $(ECO_OUT)/2_route_round$$round.log; \
+	  $(call ECO_CHECK,$$out,$$round); \
 	  in=$$out; \
-	  if ! grep -q "^violation type" $(ECO_OUT)/reports/eco11_drc_round$$round.rpt; then \
+	  if ! grep -q "^violation type" $(ECO_OUT)/reports/eco11_drc_round$$round.rpt $(ECO_OUT)/reports/eco11_check_round$$round.rpt; then \
 	    cp $$out $@ && cp $(ECO_OUT)/2_route_round$${round}_touched.tcl $(ECO_OUT)/2_route_touched.tcl && exit 0; \
 	  fi; \
 	done; echo "eco: violations left after round $$round"; exit 1

@@ -1,11 +1,14 @@
 # A further routing round of the ECO, in a session of its own (eco/route_held.tcl says why)
 #
-# Reads the database of the previous round (eco/apply.tcl for round 1) and that round's router report
-# (REPORTS/eco11_drc_round<ROUND-1>.rpt). If that report is clean, the database passes through.
-# Otherwise the held nets that the report names are released and routed with the ECO's nets and every
-# other net held, for at most twelve router iterations; the report of this round is written beside
-# it, and make runs another round until one is clean (Makefile, stage 2_route). The names that the
-# repair may touch gain the released nets.
+# Reads the database of the previous round (eco/apply.tcl for round 1), that round's router report
+# (REPORTS/eco11_drc_round<ROUND-1>.rpt) and the markers of the router's check of it once every wire
+# was back (REPORTS/eco11_check_round<ROUND-1>.rpt, eco/check_round.tcl). If both are clean, the
+# database passes through. Otherwise the held nets that the router report names, or that a marker
+# names without a routed net, are released; a marker between a routed and a held net gives the held
+# net a filler over the marker's box (eco/route_held.tcl); and the ECO's nets are routed again with
+# every other net held, for at most twelve router iterations. The report of this round is written
+# beside it, and make runs the check and another round until both are clean (Makefile, stage 2_route).
+# The names that the repair may touch gain the released nets, and the fillers are passed on.
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -22,14 +25,18 @@ proc note {text} {
 
 set round $::env(ROUND)
 set previous $::env(REPORTS)/eco11_drc_round[expr {$round - 1}].rpt
+set checked $::env(REPORTS)/eco11_check_round[expr {$round - 1}].rpt
 set current $::env(REPORTS)/eco11_drc_round$round.rpt
 lassign [reported_nets $previous [dict create]] violations _
-if {$violations == 0} {
+set file [open $checked]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations == 0 && $markers == 0} {
   file copy -force $previous $current
-  note "round $round: the previous round left no violation; the database passes through"
+  note "round $round: the previous round left no violation and its check no marker; the database passes through"
 } else {
   global_route -start_incremental
-  lassign [route_held $eco_nets $previous $current 12] violations released
+  lassign [route_held $eco_nets $previous $current 12 $checked] violations released
   foreach name $released {
     note "round $round: released held net $name and routed it again"
   }
@@ -44,6 +51,7 @@ write_db $::env(STAGE_OUT)
 set touched [open [file rootname $::env(STAGE_OUT)]_touched.tcl w]
 puts $touched "set eco_insts [list $eco_insts]"
 puts $touched "set eco_nets [list $eco_nets]"
+puts $touched "set held_fillers [list $::held_fillers]"
 close $touched
 note "wrote $::env(STAGE_OUT)"
 close $report

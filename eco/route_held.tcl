@@ -25,6 +25,15 @@
 # of M2 to M4
 set held_extension 20
 
+# Fillers of held nets: NAME -> list of {LAYER X1 Y1 X2 Y2} (database units). The router's check of a
+# round (eco/check_round.tcl) can still find an ECO wire too close to a held wire by a rule that the
+# router does not apply to special wires (corner-to-corner and end-of-line spacing). The gap that such a
+# marker spans then stands in as part of the held net in the next round, so that the router keeps the
+# ECO wire its ordinary spacing away from it. Rounds pass them on in their touched-names file.
+if {![info exists ::held_fillers]} {
+  set ::held_fillers [dict create]
+}
+
 # The M1 and M2 shapes of a placed cell (signal pins and obstructions; the supply rails are shared with
 # the cells beside it), as {layer x1 y1 x2 y2}
 proc cell_shapes {inst} {
@@ -182,6 +191,14 @@ proc held_shapes {net wire} {
   if {$count == 0} {
     error "eco: the wire of [$net getName] has no shapes"
   }
+  if {[dict exists $::held_fillers [$net getName]]} {
+    set tech [ord::get_db_tech]
+    foreach filler [dict get $::held_fillers [$net getName]] {
+      lassign $filler layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr count
+    }
+  }
   return $count
 }
 
@@ -238,6 +255,73 @@ proc reported_nets {report routed} {
   }
   close $file
   list $violations [dict keys $names]
+}
+
+# Markers of the router's check of a round (eco/check_round.tcl). A marker between a routed net and
+# held nets gives each of those held nets a filler over the marker's box (widened to 2 nm where it is
+# thinner); a marker that names held nets and no routed net releases them. Returns the number of
+# markers, of fillers added and the names of the nets to release.
+proc check_markers {report routed} {
+  set units [$::block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set markers 0
+  set fillers 0
+  set release [dict create]
+  foreach chunk [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    incr markers
+    if {![regexp {srcs:\s*([^\n]*)} $chunk -> sources] ||
+        ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $chunk -> a b c d layer]} {
+      error "eco: an unparsed marker in $report: $chunk"
+    }
+    set ours {}
+    set held {}
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[dict exists $routed [$net getName]]} {
+        lappend ours [$net getName]
+      } elseif {[$net getWire] ne "NULL"} {
+        lappend held [$net getName]
+      }
+    }
+    if {[llength $held] == 0} {
+      continue
+    }
+    if {[llength $ours] == 0} {
+      foreach name $held {
+        dict set release $name 1
+      }
+      continue
+    }
+    set x1 [expr {round($a * $units)}]
+    set y1 [expr {round($b * $units)}]
+    set x2 [expr {round($c * $units)}]
+    set y2 [expr {round($d * $units)}]
+    if {$x2 - $x1 < 2} {
+      set x1 [expr {($x1 + $x2) / 2 - 1}]
+      set x2 [expr {$x1 + 2}]
+    }
+    if {$y2 - $y1 < 2} {
+      set y1 [expr {($y1 + $y2) / 2 - 1}]
+      set y2 [expr {$y1 + 2}]
+    }
+    foreach name $held {
+      dict lappend ::held_fillers $name [list $layer $x1 $y1 $x2 $y2]
+      incr fillers
+      puts "eco: filler of held net $name on $layer at $x1 $y1 $x2 $y2 (next to [join $ours {, }])"
+    }
+  }
+  list $markers $fillers [dict keys $release]
 }
 
 # Drop the access points that the 1.0 route left in the database. The router reads them back for
@@ -307,15 +391,27 @@ proc route_round {routed drc_report end_iteration} {
   }
 }
 
-proc route_held {nets previous_report drc_report end_iteration} {
+proc route_held {nets previous_report drc_report end_iteration {check_report ""}} {
   set routed [dict create]
   foreach name $nets {
     dict set routed $name 1
   }
   set released {}
+  set names {}
   if {$previous_report ne ""} {
     lassign [reported_nets $previous_report $routed] violations names
     puts "eco: the previous round left $violations violations, naming [llength $names] held nets"
+  }
+  if {$check_report ne ""} {
+    lassign [check_markers $check_report $routed] markers fillers more
+    puts "eco: the previous round's check found $markers markers: $fillers fillers of held nets, [llength $more] held nets to release"
+    foreach name $more {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  if {[llength $names]} {
     foreach name $names {
       set net [$::block findNet $name]
       odb::dbWire_destroy [$net getWire]

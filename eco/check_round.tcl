@@ -1,0 +1,121 @@
+# The router's own check of a routing round, on the database as it stands with every net a signal net
+#
+# While it routes, the router sees the held nets as special wires, and it judges its wires against
+# them by fewer rules than against signal wires: sign-off's routing and DRC checks of run eco_e21c392
+# found 104 corner-to-corner and end-of-line spacing markers between ECO wires and held wires after the
+# router had reported none. This stage runs the router's checker (drt::check_drc) once the held wires
+# are back, over the area of the ECO's wires with a margin, and writes to CHECK_REPORT, in the router's
+# report format, the markers that lie inside that area less the margin (markers on the edge of the
+# checked area come from shapes cut by it) and name a net that the ECO routed. The others stay in the
+# raw report beside it: on the layout of run eco_e21c392 they were single-net markers and markers
+# between two untouched nets on the seams of the checker's work areas (at x = 79.79, 103.73 and
+# 127.67 um, for instance), which sign-off's own tiling does not report. eco/reroute.tcl acts on the
+# kept markers in the next round.
+#
+# It runs in a session of its own, since the router keeps what it read of the design from one call to
+# the next in a session.
+
+source flow/settings.tcl
+source flow/load.tcl
+source [file rootname $::env(STAGE_IN)]_touched.tcl
+
+# The area of the ECO's wires and cells
+set margin 2000
+set box {}
+proc grow {x1 y1 x2 y2} {
+  global box
+  if {$box eq ""} {
+    set box [list $x1 $y1 $x2 $y2]
+  } else {
+    lassign $box a b c d
+    set box [list [expr {min($a, $x1)}] [expr {min($b, $y1)}] [expr {max($c, $x2)}] [expr {max($d, $y2)}]]
+  }
+}
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      grow [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+}
+foreach name $eco_insts {
+  set bbox [[$block findInst $name] getBBox]
+  grow [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
+}
+if {$box eq ""} {
+  error "eco check: no ECO wire or cell found"
+}
+lassign $box x1 y1 x2 y2
+set outer [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+puts "eco check: checking $outer (database units); markers kept inside $box"
+
+set raw [file rootname $::env(CHECK_REPORT)]_raw.rpt
+drt::check_drc -box $outer -output_file $raw -marker_name eco_check
+
+# Keep the markers inside the ECO's area that name a net the ECO routed
+set ours [dict create]
+foreach name $eco_nets {
+  dict set ours $name 1
+}
+proc names_ours {text} {
+  global ours block
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && [dict exists $ours [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set units [$block getDbUnitsPerMicron]
+set file [open $raw]
+set lines [split [read $file] \n]
+close $file
+set out [open $::env(CHECK_REPORT) w]
+set kept 0
+set dropped 0
+set marker {}
+proc flush_marker {} {
+  global marker out kept dropped box units
+  if {$marker eq ""} {
+    return
+  }
+  set text [join $marker \n]
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text -> a b c d]} {
+    error "eco check: a marker without a box: $text"
+  }
+  lassign $box x1 y1 x2 y2
+  if {$a * $units >= $x1 && $c * $units <= $x2 && $b * $units >= $y1 && $d * $units <= $y2 && [names_ours $text]} {
+    puts $out $text
+    incr kept
+  } else {
+    incr dropped
+  }
+  set marker {}
+}
+foreach line $lines {
+  if {[string match "violation type:*" $line]} {
+    flush_marker
+    lappend marker $line
+  } elseif {[string trim $line] ne ""} {
+    if {$marker eq ""} {
+      error "eco check: an unparsed line in $raw: $line"
+    }
+    lappend marker $line
+  }
+}
+flush_marker
+close $out
+puts "eco check: $kept markers inside the ECO's area naming an ECO net, $dropped others ([file tail $::env(CHECK_REPORT)])"
