@@ -117,5 +117,96 @@ foreach line $lines {
   }
 }
 flush_marker
+
+# The router's checker has no rule for the corner-to-corner spacing of two V1 cuts (30 nm where
+# neither has an M2 end cap of 5 nm; the deck's V1.S.3), and the router kept none between an ECO via and
+# a held via: sign-off's DRC check found two such pairs on the layout of run eco_e21c392. So each V1 of
+# an ECO net is compared here with the V1 cuts of held nets near it, without regard to end caps (the
+# rule exempts a cut with one; so this finds more pairs than the deck), and a pair whose cuts are
+# diagonal to each other and nearer than 30 nm is written as a marker on M2 over the gap between the
+# two cuts: the next round's filler there keeps the ECO's M2 away, and its via with it. Two ECO nets'
+# cuts are left to the router, which keeps this spacing between signal nets (the 1.0 layout has none).
+set corner_space [expr {30 * $units / 1000}]
+proc v1_cuts {net} {
+  set cuts {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set point [$path_shape cget -point]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+          lappend cuts [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $cuts
+}
+set bin 1000
+set bins [dict create]
+lassign $box bx1 by1 bx2 by2
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  foreach cut [v1_cuts $net] {
+    lassign $cut x1 y1 x2 y2
+    if {$x2 < $bx1 || $x1 > $bx2 || $y2 < $by1 || $y1 > $by2} {
+      continue
+    }
+    dict lappend bins "[expr {$x1 / $bin}],[expr {$y1 / $bin}]" [list $name {*}$cut]
+  }
+}
+set pairs 0
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach cut [v1_cuts $net] {
+    lassign $cut x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin - 1}]} {$i <= $x1 / $bin + 1} {incr i} {
+      for {set j [expr {$y1 / $bin - 1}]} {$j <= $y1 / $bin + 1} {incr j} {
+        if {![dict exists $bins "$i,$j"]} {
+          continue
+        }
+        foreach other [dict get $bins "$i,$j"] {
+          lassign $other other_name ox1 oy1 ox2 oy2
+          if {[dict exists $ours $other_name]} {
+            continue
+          }
+          set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
+          set dy [expr {max($oy1 - $y2, $y1 - $oy2)}]
+          if {$dx > 0 && $dy > 0 && $dx * $dx + $dy * $dy < $corner_space * $corner_space} {
+            set gx1 [expr {min($x2, $ox2)}]
+            set gx2 [expr {max($x1, $ox1)}]
+            set gy1 [expr {min($y2, $oy2)}]
+            set gy2 [expr {max($y1, $oy1)}]
+            puts $out "violation type: V1 corner-to-corner spacing"
+            puts $out "\tsrcs: net:$name net:$other_name"
+            puts $out [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer M2" \
+              [expr {double($gx1) / $units}] [expr {double($gy1) / $units}] [expr {double($gx2) / $units}] [expr {double($gy2) / $units}]]
+            incr pairs
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco check: $pairs pairs of V1 cuts nearer than 30 nm corner to corner"
 close $out
 puts "eco check: $kept markers inside the ECO's area naming an ECO net, $dropped others ([file tail $::env(CHECK_REPORT)])"
