@@ -3,12 +3,15 @@
 # Reads the database of the previous round (eco/apply.tcl for round 1), that round's router report
 # (REPORTS/eco11_drc_round<ROUND-1>.rpt) and the markers of the router's check of it once every wire
 # was back (REPORTS/eco11_check_round<ROUND-1>.rpt, eco/check_round.tcl). If both are clean, the
-# database passes through. Otherwise the held nets that the router report names, or that a marker
-# names without a routed net, are released; a marker between a routed and a held net gives the held
-# net a filler over the marker's box (eco/route_held.tcl); and the ECO's nets are routed again with
-# every other net held, for at most twelve router iterations. The report of this round is written
-# beside it, and make runs the check and another round until both are clean (Makefile, stage 2_route).
-# The names that the repair may touch gain the released nets, and the fillers are passed on.
+# database passes through. Otherwise only the ECO's nets that either report names are routed again,
+# with every other net held, the ECO's other nets too (when the router could touch all of them, as in
+# the first form of these rounds, it moved clean ECO wires to new places beside held wires, and the
+# check found markers anew at 42 of 62 places). Held nets that the router report names, or that a
+# marker names without a routed net, are released and routed with them; a marker between a routed and
+# a held net gives the held net a filler over the marker's box (eco/route_held.tcl). The router stops
+# after at most twelve iterations. The report of this round is written beside it, and make runs the
+# check and another round until both are clean (Makefile, stage 2_route). The names that the repair
+# may touch gain the released nets, and the fillers are passed on.
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -35,13 +38,26 @@ if {$violations == 0 && $markers == 0} {
   file copy -force $previous $current
   note "round $round: the previous round left no violation and its check no marker; the database passes through"
 } else {
+  set ours [dict create]
+  foreach name $eco_nets {
+    dict set ours $name 1
+  }
+  set named [dict create]
+  foreach name [concat [named_nets $previous] [named_nets $checked]] {
+    if {[dict exists $ours $name]} {
+      dict set named $name 1
+    }
+  }
+  set named [dict keys $named]
   global_route -start_incremental
-  lassign [route_held $eco_nets $previous $current 12 $checked] violations released
+  lassign [route_held $named $previous $current 12 $checked] violations released
   foreach name $released {
     note "round $round: released held net $name and routed it again"
+    if {![dict exists $ours $name]} {
+      lappend eco_nets $name
+    }
   }
-  lappend eco_nets {*}$released
-  note "round $round: routed [llength $eco_nets] nets with every other net held, $violations violations left"
+  note "round $round: routed [llength $named] of the ECO's nets that the reports name and [llength $released] released nets, every other net held; [llength $eco_nets] ECO nets; $violations violations left"
 }
 if {$violations == 0} {
   check_routed $eco_nets

@@ -257,6 +257,24 @@ proc reported_nets {report routed} {
   list $violations [dict keys $names]
 }
 
+# The nets that a router report or a check report names, each once, by their names in the database
+proc named_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set names [$net getName] 1
+    }
+  }
+  dict keys $names
+}
+
 # Markers of the router's check of a round (eco/check_round.tcl). A marker between a routed net and
 # held nets gives each of those held nets a filler over the marker's box (widened to 2 nm where it is
 # thinner); a marker that names held nets and no routed net releases them. Returns the number of
