@@ -348,10 +348,9 @@ $(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl 
 	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
 
 # Further routing rounds, each in a session of its own: the router's check of the previous round's
-# database (eco/check_round.tcl), then a round that releases the held nets that the previous round's
-# violations name, gives held nets fillers where the check found an ECO wire too close to them, and
-# routes again (eco/reroute.tcl); until a round leaves no violation and its check no marker (at most
-# six rounds)
+# database (eco/check_round.tcl), then a round that routes again, from the start, the ECO's nets that
+# the previous round's router report or check names, and the held nets that the router report names
+# (eco/reroute.tcl); until a round leaves no violation and its check no marker (at most six rounds)
 ECO_ROUNDS := 1 2 3 4 5 6
 ECO_CHECK = STAGE_IN=$(1) CHECK_REPORT=$(ECO_OUT)/reports/eco11_check_round$(2).rpt $(OPENROAD) eco/check_round.tcl \
 	> $(ECO_OUT)/2_check_round$(2).log 2>&1 || { tail -n 20 $(ECO_OUT)/2_check_round$(2).log; exit 1; }; \

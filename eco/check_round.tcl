@@ -123,9 +123,9 @@ flush_marker
 # a held via: sign-off's DRC check found two such pairs on the layout of run eco_e21c392. So each V1 of
 # an ECO net is compared here with the V1 cuts of held nets near it, without regard to end caps (the
 # rule exempts a cut with one; so this finds more pairs than the deck), and a pair whose cuts are
-# diagonal to each other and nearer than 30 nm is written as a marker on M2 over the gap between the
-# two cuts: the next round's filler there keeps the ECO's M2 away, and its via with it. Two ECO nets'
-# cuts are left to the router, which keeps this spacing between signal nets (the 1.0 layout has none).
+# diagonal to each other and nearer than 30 nm is written as a marker (on M2, over the gap between the
+# two cuts), so that the next round routes that ECO net again. Two ECO nets' cuts are left to the
+# router, which keeps this spacing between signal nets (the 1.0 layout has none).
 set corner_space [expr {30 * $units / 1000}]
 proc v1_cuts {net} {
   set cuts {}

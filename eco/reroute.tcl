@@ -4,14 +4,18 @@
 # (REPORTS/eco11_drc_round<ROUND-1>.rpt) and the markers of the router's check of it once every wire
 # was back (REPORTS/eco11_check_round<ROUND-1>.rpt, eco/check_round.tcl). If both are clean, the
 # database passes through. Otherwise only the ECO's nets that either report names are routed again,
-# with every other net held, the ECO's other nets too (when the router could touch all of them, as in
-# the first form of these rounds, it moved clean ECO wires to new places beside held wires, and the
-# check found markers anew at 42 of 62 places). Held nets that the router report names, or that a
-# marker names without a routed net, are released and routed with them; a marker between a routed and
-# a held net gives the held net a filler over the marker's box (eco/route_held.tcl). The router stops
-# after at most twelve iterations. The report of this round is written beside it, and make runs the
-# check and another round until both are clean (Makefile, stage 2_route). The names that the repair
-# may touch gain the released nets, and the fillers are passed on.
+# from the start, with every other net held, the ECO's other nets too; held nets that the router
+# report names, or that a marker names without a routed net, are released and routed with them
+# (eco/route_held.tcl). The router stops after at most twelve iterations. The report of this round is
+# written beside it, and make runs the check and another round until both are clean (Makefile, stage
+# 2_route). The names that the repair may touch gain the released nets.
+#
+# Two forms were run first and dropped. With every ECO net open to the router, and held nets given
+# fillers over the markers' boxes (so that the router would keep its ordinary spacing from them), round
+# 1 left 46 violations naming 20 held nets, and the check found markers anew at 42 of 62 places: the
+# router moved clean ECO wires to new places beside held wires. With only the named ECO nets open and
+# the fillers kept, the router stayed at 61 violations from its seventh iteration on: the fillers left
+# some pins no legal access.
 
 source flow/settings.tcl
 source flow/load.tcl
@@ -67,7 +71,6 @@ write_db $::env(STAGE_OUT)
 set touched [open [file rootname $::env(STAGE_OUT)]_touched.tcl w]
 puts $touched "set eco_insts [list $eco_insts]"
 puts $touched "set eco_nets [list $eco_nets]"
-puts $touched "set held_fillers [list $::held_fillers]"
 close $touched
 note "wrote $::env(STAGE_OUT)"
 close $report

@@ -25,15 +25,6 @@
 # of M2 to M4
 set held_extension 20
 
-# Fillers of held nets: NAME -> list of {LAYER X1 Y1 X2 Y2} (database units). The router's check of a
-# round (eco/check_round.tcl) can still find an ECO wire too close to a held wire by a rule that the
-# router does not apply to special wires (corner-to-corner and end-of-line spacing). The gap that such a
-# marker spans then stands in as part of the held net in the next round, so that the router keeps the
-# ECO wire its ordinary spacing away from it. Rounds pass them on in their touched-names file.
-if {![info exists ::held_fillers]} {
-  set ::held_fillers [dict create]
-}
-
 # The M1 and M2 shapes of a placed cell (signal pins and obstructions; the supply rails are shared with
 # the cells beside it), as {layer x1 y1 x2 y2}
 proc cell_shapes {inst} {
@@ -191,14 +182,6 @@ proc held_shapes {net wire} {
   if {$count == 0} {
     error "eco: the wire of [$net getName] has no shapes"
   }
-  if {[dict exists $::held_fillers [$net getName]]} {
-    set tech [ord::get_db_tech]
-    foreach filler [dict get $::held_fillers [$net getName]] {
-      lassign $filler layer x1 y1 x2 y2
-      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
-      incr count
-    }
-  }
   return $count
 }
 
@@ -275,22 +258,22 @@ proc named_nets {report} {
   dict keys $names
 }
 
-# Markers of the router's check of a round (eco/check_round.tcl). A marker between a routed net and
-# held nets gives each of those held nets a filler over the marker's box (widened to 2 nm where it is
-# thinner); a marker that names held nets and no routed net releases them. Returns the number of
-# markers, of fillers added and the names of the nets to release.
+# Markers of the router's check of a round (eco/check_round.tcl). The router, while it routes, does
+# not hold its wires to the corner-to-corner spacing from a held wire's corner, and the lengthened
+# stand-ins hide the held wires' real ends from it; the checker, on the layout with every wire back,
+# finds them. Each net that the round routes and a marker names is routed again from the start in the
+# next round (a marker that names held nets and no routed net releases those). Returns the number of
+# markers, the names of the routed nets that they name and those of the held nets to release.
 proc check_markers {report routed} {
-  set units [$::block getDbUnitsPerMicron]
   set file [open $report]
   set text [read $file]
   close $file
   set markers 0
-  set fillers 0
+  set again [dict create]
   set release [dict create]
   foreach chunk [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
     incr markers
-    if {![regexp {srcs:\s*([^\n]*)} $chunk -> sources] ||
-        ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $chunk -> a b c d layer]} {
+    if {![regexp {srcs:\s*([^\n]*)} $chunk -> sources]} {
       error "eco: an unparsed marker in $report: $chunk"
     }
     set ours {}
@@ -312,34 +295,16 @@ proc check_markers {report routed} {
         lappend held [$net getName]
       }
     }
-    if {[llength $held] == 0} {
-      continue
+    foreach name $ours {
+      dict set again $name 1
     }
     if {[llength $ours] == 0} {
       foreach name $held {
         dict set release $name 1
       }
-      continue
-    }
-    set x1 [expr {round($a * $units)}]
-    set y1 [expr {round($b * $units)}]
-    set x2 [expr {round($c * $units)}]
-    set y2 [expr {round($d * $units)}]
-    if {$x2 - $x1 < 2} {
-      set x1 [expr {($x1 + $x2) / 2 - 1}]
-      set x2 [expr {$x1 + 2}]
-    }
-    if {$y2 - $y1 < 2} {
-      set y1 [expr {($y1 + $y2) / 2 - 1}]
-      set y2 [expr {$y1 + 2}]
-    }
-    foreach name $held {
-      dict lappend ::held_fillers $name [list $layer $x1 $y1 $x2 $y2]
-      incr fillers
-      puts "eco: filler of held net $name on $layer at $x1 $y1 $x2 $y2 (next to [join $ours {, }])"
     }
   }
-  list $markers $fillers [dict keys $release]
+  list $markers [dict keys $again] [dict keys $release]
 }
 
 # Drop the access points that the 1.0 route left in the database. The router reads them back for
@@ -421,21 +386,28 @@ proc route_held {nets previous_report drc_report end_iteration {check_report ""}
     puts "eco: the previous round left $violations violations, naming [llength $names] held nets"
   }
   if {$check_report ne ""} {
-    lassign [check_markers $check_report $routed] markers fillers more
-    puts "eco: the previous round's check found $markers markers: $fillers fillers of held nets, [llength $more] held nets to release"
+    lassign [check_markers $check_report $routed] markers again more
+    puts "eco: the previous round's check found $markers markers, naming [llength $again] routed nets and [llength $more] held nets only"
     foreach name $more {
       if {$name ni $names} {
         lappend names $name
       }
     }
   }
-  if {[llength $names]} {
-    foreach name $names {
+  foreach name $names {
+    set net [$::block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    dict set routed $name 1
+    lappend released $name
+    puts "eco: released held net $name"
+  }
+  if {$check_report ne ""} {
+    # Every net of this round is routed from the start: its old wire has been ruled out
+    foreach name [dict keys $routed] {
       set net [$::block findNet $name]
-      odb::dbWire_destroy [$net getWire]
-      dict set routed $name 1
-      lappend released $name
-      puts "eco: released held net $name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
