@@ -55,11 +55,7 @@ if {$box eq ""} {
   error "eco check: no ECO wire or cell found"
 }
 lassign $box x1 y1 x2 y2
-set outer [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-puts "eco check: checking $outer (database units); markers kept inside $box"
-
-set raw [file rootname $::env(CHECK_REPORT)]_raw.rpt
-drt::check_drc -box $outer -output_file $raw -marker_name eco_check
+puts "eco check: markers kept inside $box (database units)"
 
 # Keep the markers inside the ECO's area that name a net the ECO routed
 set ours [dict create]
@@ -80,43 +76,57 @@ proc names_ours {text} {
   return 0
 }
 set units [$block getDbUnitsPerMicron]
-set file [open $raw]
-set lines [split [read $file] \n]
-close $file
 set out [open $::env(CHECK_REPORT) w]
 set kept 0
 set dropped 0
-set marker {}
-proc flush_marker {} {
-  global marker out kept dropped box units
-  if {$marker eq ""} {
-    return
-  }
-  set text [join $marker \n]
-  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text -> a b c d]} {
-    error "eco check: a marker without a box: $text"
+
+# The checker's memory grows with the area it checks (30 GB for the whole ECO area at once), so it
+# checks tiles of 36 um with a margin of 2 um each (24 um tiles: 5.8 GB); a marker counts in the tile that holds its centre.
+set tile 36000
+proc check_tile {core} {
+  global margin out kept dropped box units
+  lassign $core cx1 cy1 cx2 cy2
+  set raw [file rootname $::env(CHECK_REPORT)]_raw.rpt
+  drt::check_drc -box [list [expr {$cx1 - $margin}] [expr {$cy1 - $margin}] [expr {$cx2 + $margin}] [expr {$cy2 + $margin}]] \
+    -output_file $raw -marker_name eco_check
+  set file [open $raw]
+  set lines [split [read $file] \n]
+  close $file
+  set markers {}
+  foreach line $lines {
+    if {[string match "violation type:*" $line]} {
+      lappend markers [list $line]
+    } elseif {[string trim $line] ne ""} {
+      if {![llength $markers]} {
+        error "eco check: an unparsed line in $raw: $line"
+      }
+      lset markers end [concat [lindex $markers end] [list $line]]
+    }
   }
   lassign $box x1 y1 x2 y2
-  if {$a * $units >= $x1 && $c * $units <= $x2 && $b * $units >= $y1 && $d * $units <= $y2 && [names_ours $text]} {
-    puts $out $text
-    incr kept
-  } else {
-    incr dropped
-  }
-  set marker {}
-}
-foreach line $lines {
-  if {[string match "violation type:*" $line]} {
-    flush_marker
-    lappend marker $line
-  } elseif {[string trim $line] ne ""} {
-    if {$marker eq ""} {
-      error "eco check: an unparsed line in $raw: $line"
+  foreach marker $markers {
+    set text [join $marker \n]
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text -> a b c d]} {
+      error "eco check: a marker without a box: $text"
     }
-    lappend marker $line
+    set mx [expr {($a + $c) / 2.0 * $units}]
+    set my [expr {($b + $d) / 2.0 * $units}]
+    if {$mx < $cx1 || $mx >= $cx2 || $my < $cy1 || $my >= $cy2} {
+      continue
+    }
+    if {$a * $units >= $x1 && $c * $units <= $x2 && $b * $units >= $y1 && $d * $units <= $y2 && [names_ours $text]} {
+      puts $out $text
+      incr kept
+    } else {
+      incr dropped
+    }
   }
 }
-flush_marker
+for {set tx [expr {$x1 - $margin}]} {$tx < $x2 + $margin} {incr tx $tile} {
+  for {set ty [expr {$y1 - $margin}]} {$ty < $y2 + $margin} {incr ty $tile} {
+    check_tile [list $tx $ty [expr {$tx + $tile}] [expr {$ty + $tile}]]
+  }
+}
 
 # The router's checker has no rule for the corner-to-corner spacing of two V1 cuts (30 nm where
 # neither has an M2 end cap of 5 nm; the deck's V1.S.3), and the router kept none between an ECO via and
