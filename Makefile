@@ -342,38 +342,33 @@ $(ECO_OUT)/diff/patch.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/1_synth.odb eco/cone_diff
 	python3 eco/cone_diff.py $(ECO_OUT)/diff/old.json $(ECO_OUT)/diff/new.json $(ECO_OUT)/diff $(ECO_LIBS)
 
 # Apply the cones to the routed 1.0 database, then repair only the ECO's paths on extracted wires
-$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl eco/route_held.tcl $(FLOW_TCL)
+$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl $(FLOW_TCL)
 	@mkdir -p $(ECO_OUT)/reports $(ECO_SRC)/build/start
 	cp $(DB)/final.odb $(ECO_SRC)/build/start/final.odb
 	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
 
-# Further routing rounds, each in a session of its own: the router's check of the previous round's
-# database (eco/check_round.tcl), then a round that routes again, from the start, the ECO's nets that
-# the previous round's router report or check names, and the held nets that the router report names
-# (eco/reroute.tcl); until a round leaves no violation and its check no marker (at most six rounds)
-ECO_ROUNDS := 1 2 3 4 5 6
-ECO_CHECK = STAGE_IN=$(1) CHECK_REPORT=$(ECO_OUT)/reports/eco11_check_round$(2).rpt $(OPENROAD) eco/check_round.tcl \
-	> $(ECO_OUT)/2_check_round$(2).log 2>&1 || { tail -n 20 $(ECO_OUT)/2_check_round$(2).log; exit 1; }; \
-	grep "^eco check:" $(ECO_OUT)/2_check_round$(2).log
-$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/reroute.tcl eco/route_held.tcl eco/check_round.tcl
-	@$(call ECO_CHECK,$<,0); \
-	in=$<; for round in $(ECO_ROUNDS); do \
-	  out=$(ECO_OUT)/2_route_round$$round.odb; \
-	  STAGE_IN=$$in STAGE_OUT=$$out REPORTS=$(ECO_OUT)/reports ECO_REPORT=$(ECO_OUT)/2_route_round$$round.txt ROUND=$$round \
-	    $(OPENROAD) eco/reroute.tcl > $(ECO_OUT)/2_route_round$$round.log 2>&1 || \
-	    { tail -n 20 $(ECO_OUT)/2_route_round$$round.log; exit 1; }; \
-	  grep "^eco reroute: round" $(ECO_OUT)/2_route_round$$round.log; \
-	  $(call ECO_CHECK,$$out,$$round); \
+# Put back the 1.0 wiring of the neighbours that the router changed, in rounds, each in a session of
+# its own (eco/restore.tcl): round 0 restores every such neighbour, and each later round gives the
+# ECO'd wiring back to those that the previous round's check names; until a check names none (at most
+# six rounds)
+ECO_RESTORE_ROUNDS := 0 1 2 3 4 5
+$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/restore.tcl eco/restore_nets.py eco/check.tcl
+	@in=$<; for round in $(ECO_RESTORE_ROUNDS); do \
+	  out=$(ECO_OUT)/2_restore_round$$round.odb; \
+	  STAGE_IN=$$in STAGE_OUT=$$out REPORTS=$(ECO_OUT)/reports ROUND=$$round OLD_DEF=$(DB)/final.def \
+	    ECO_REPORT=$(ECO_OUT)/2_restore_round$$round.txt $(OPENROAD) eco/restore.tcl > $(ECO_OUT)/2_restore_round$$round.log 2>&1 || \
+	    { tail -n 20 $(ECO_OUT)/2_restore_round$$round.log; exit 1; }; \
+	  grep -E "^eco (restore: round|check:)" $(ECO_OUT)/2_restore_round$$round.log; \
 	  in=$$out; \
-	  if ! grep -q "^violation type" $(ECO_OUT)/reports/eco11_drc_round$$round.rpt $(ECO_OUT)/reports/eco11_check_round$$round.rpt; then \
-	    cp $$out $@ && cp $(ECO_OUT)/2_route_round$${round}_touched.tcl $(ECO_OUT)/2_route_touched.tcl && exit 0; \
+	  if ! grep -q "^violation type" $(ECO_OUT)/reports/eco11_restore_round$$round.rpt; then \
+	    cp $$out $@ && cp $(ECO_OUT)/2_restore_round$${round}_touched.tcl $(ECO_OUT)/2_route_touched.tcl && exit 0; \
 	  fi; \
-	done; echo "eco: violations left after round $$round"; exit 1
+	done; echo "eco: markers left after round $$round"; exit 1
 
 $(ECO_OUT)/2_route.spef: $(ECO_OUT)/2_route.odb flow/extract.tcl
 	STAGE_IN=$< SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/2_route_extract.log; exit $${PIPESTATUS[0]}
 
-$(ECO_OUT)/final.odb: $(ECO_OUT)/2_route.spef eco/repair.tcl eco/route_held.tcl
+$(ECO_OUT)/final.odb: $(ECO_OUT)/2_route.spef eco/repair.tcl
 	$(call ECO_RUN,$(ECO_OUT)/2_route.odb,$@) SPEF=$(ECO_OUT)/2_route.spef \
 	  $(OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_OUT)/final.log; exit $${PIPESTATUS[0]}
 

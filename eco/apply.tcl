@@ -308,9 +308,8 @@ foreach inst $added {
   note "placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
-# Take the wires off each net whose pins changed or whose cells moved, and route them again with
-# every other net held (eco/route_held.tcl); the first round stops after the router's seventh
-# iteration, and eco/reroute.tcl runs the second
+# Take the wires off each net whose pins changed or whose cells moved, and route them again. The
+# router also reroutes neighbours; eco/restore.tcl puts their 1.0 wiring back where it can.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -336,15 +335,18 @@ foreach net [$block getNets] {
   }
 }
 note "[llength $rerouted] nets to route again, $moved 1.0 cells moved"
-source eco/route_held.tcl
-foreach name [nets_over_cells $added 30 $rerouted] {
-  set net [$block findNet $name]
-  odb::dbWire_destroy [$net getWire]
-  lappend rerouted $name
-  note "released $name, whose wires run within 30 nm of a new cell's M1 or M2"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco11.rpt
+detailed_route -output_drc $::env(REPORTS)/eco11_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
 }
-lassign [route_held $rerouted "" $::env(REPORTS)/eco11_drc_round0.rpt 6] violations released
-note "routed [llength $rerouted] nets with every other net held; $violations violations left for the second round"
+set file [open $::env(REPORTS)/eco11_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations} {
+  error "eco: the detailed route left $violations violations ($::env(REPORTS)/eco11_drc.rpt)"
+}
+note "routed [llength $rerouted] nets; the router left no violation"
 
 # Fill the rows again
 filler_placement $fill_cells

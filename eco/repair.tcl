@@ -121,8 +121,9 @@ if {$ours == 0 && $electrical == 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Route again each net whose pins changed
-  set rerouted {}
+  # Route again each net whose pins changed (neighbours that this route changes are not put back as
+  # eco/restore.tcl puts back those of the first route; no run so far needed a repair)
+  set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -133,17 +134,15 @@ if {$ours == 0 && $electrical == 0} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      lappend rerouted $name
+      incr rerouted
     }
   }
-  note "$count buffers added, [llength $rerouted] nets to route again"
-  source eco/route_held.tcl
-  lassign [route_held $rerouted "" $::env(REPORTS)/eco11_repair_drc.rpt ""] violations released
-  if {$violations} {
-    error "eco repair: $violations router violations left (see $::env(REPORTS)/eco11_repair_drc.rpt)"
+  note "$count buffers added, $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco11_repair.rpt
+  detailed_route -output_drc $::env(REPORTS)/eco11_repair_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "eco repair: nets are left unrouted"
   }
-  check_routed $rerouted
-  note "routed [llength $rerouted] nets with every other net held"
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

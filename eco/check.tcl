@@ -1,25 +1,24 @@
-# The router's own check of a routing round, on the database as it stands with every net a signal net
+# The router's checker over the ECO's area, and a scan of V1 cuts; sourced by eco/restore.tcl with the
+# database loaded, as the first call of the checker in its session (the checker keeps what it read of
+# the design from one call to the next in a session).
 #
-# While it routes, the router sees the held nets as special wires, and it judges its wires against
-# them by fewer rules than against signal wires: sign-off's routing and DRC checks of run eco_e21c392
-# found 104 corner-to-corner and end-of-line spacing markers between ECO wires and held wires after the
-# router had reported none. This stage runs the router's checker (drt::check_drc) once the held wires
-# are back, over the area of the ECO's wires with a margin, and writes to CHECK_REPORT, in the router's
-# report format, the markers that lie inside that area less the margin (markers on the edge of the
-# checked area come from shapes cut by it) and name a net that the ECO routed. The others stay in the
-# raw report beside it: on the layout of run eco_e21c392 they were single-net markers and markers
-# between two untouched nets on the seams of the checker's work areas (at x = 79.79, 103.73 and
-# 127.67 um, for instance), which sign-off's own tiling does not report. eco/reroute.tcl acts on the
-# kept markers in the next round.
+# drt::check_drc is the check that sign-off's routing check runs. It is run in tiles of 36 um with a
+# margin of 2 um over the area of the nets check_nets and the cells eco_insts (the whole area at once
+# took 30 GB; 24 um tiles 5.8 GB), and a marker counts in the tile that holds its centre. Kept, and
+# written to CHECK_REPORT in the router's report format, are the markers that lie inside that area and
+# name a net of check_nets. The others stay in the raw report beside it: on the layout of run
+# eco_e21c392 they were single-net markers and markers between two untouched nets on the seams of the
+# checker's work areas (at x = 79.79, 103.73 and 127.67 um, for instance), which sign-off's own tiling
+# does not report.
 #
-# It runs in a session of its own, since the router keeps what it read of the design from one call to
-# the next in a session.
+# The checker has no rule for the corner-to-corner spacing of two V1 cuts (30 nm where neither has an
+# M2 end cap of 5 nm; the deck's V1.S.3): sign-off's DRC check found two such pairs on the layout of run
+# eco_e21c392 that the checker passed. So each V1 of the nets v1_nets is compared with the V1 cuts
+# near it of the nets in the dictionary v1_against, without regard to end caps (the rule exempts a cut
+# with one, so this finds more pairs than the deck: 14 where the deck found 2 on that layout), and a
+# pair whose cuts are diagonal to each other and nearer than 30 nm is written as a marker on M2 over
+# the gap between the two cuts.
 
-source flow/settings.tcl
-source flow/load.tcl
-source [file rootname $::env(STAGE_IN)]_touched.tcl
-
-# The area of the ECO's wires and cells
 set margin 2000
 set box {}
 proc grow {x1 y1 x2 y2} {
@@ -31,7 +30,7 @@ proc grow {x1 y1 x2 y2} {
     set box [list [expr {min($a, $x1)}] [expr {min($b, $y1)}] [expr {max($c, $x2)}] [expr {max($d, $y2)}]]
   }
 }
-foreach name $eco_nets {
+foreach name $check_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     continue
@@ -59,7 +58,7 @@ puts "eco check: markers kept inside $box (database units)"
 
 # Keep the markers inside the ECO's area that name a net the ECO routed
 set ours [dict create]
-foreach name $eco_nets {
+foreach name $check_nets {
   dict set ours $name 1
 }
 proc names_ours {text} {
@@ -80,8 +79,6 @@ set out [open $::env(CHECK_REPORT) w]
 set kept 0
 set dropped 0
 
-# The checker's memory grows with the area it checks (30 GB for the whole ECO area at once), so it
-# checks tiles of 36 um with a margin of 2 um each (24 um tiles: 5.8 GB); a marker counts in the tile that holds its centre.
 set tile 36000
 proc check_tile {core} {
   global margin out kept dropped box units
@@ -128,14 +125,6 @@ for {set tx [expr {$x1 - $margin}]} {$tx < $x2 + $margin} {incr tx $tile} {
   }
 }
 
-# The router's checker has no rule for the corner-to-corner spacing of two V1 cuts (30 nm where
-# neither has an M2 end cap of 5 nm; the deck's V1.S.3), and the router kept none between an ECO via and
-# a held via: sign-off's DRC check found two such pairs on the layout of run eco_e21c392. So each V1 of
-# an ECO net is compared here with the V1 cuts of held nets near it, without regard to end caps (the
-# rule exempts a cut with one; so this finds more pairs than the deck), and a pair whose cuts are
-# diagonal to each other and nearer than 30 nm is written as a marker (on M2, over the gap between the
-# two cuts), so that the next round routes that ECO net again. Two ECO nets' cuts are left to the
-# router, which keeps this spacing between signal nets (the 1.0 layout has none).
 set corner_space [expr {30 * $units / 1000}]
 proc v1_cuts {net} {
   set cuts {}
@@ -182,7 +171,7 @@ foreach net [$block getNets] {
   }
 }
 set pairs 0
-foreach name $eco_nets {
+foreach name $v1_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     continue
@@ -196,7 +185,7 @@ foreach name $eco_nets {
         }
         foreach other [dict get $bins "$i,$j"] {
           lassign $other other_name ox1 oy1 ox2 oy2
-          if {[dict exists $ours $other_name]} {
+          if {![dict exists $v1_against $other_name]} {
             continue
           }
           set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
