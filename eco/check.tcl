@@ -185,7 +185,7 @@ foreach name $v1_nets {
         }
         foreach other [dict get $bins "$i,$j"] {
           lassign $other other_name ox1 oy1 ox2 oy2
-          if {![dict exists $v1_against $other_name]} {
+          if {$other_name eq $name || ![dict exists $v1_against $other_name]} {
             continue
           }
           set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
