@@ -270,22 +270,19 @@ The ECO stage (``eco/apply.tcl``) runs on the routed 1.0 database:
    every 1.0 cell locked; the fill cells in their way are removed and the gaps
    filled again.
 5. Touched nets are routed again: global routing updates them incrementally,
-   and the detailed router then routes only the ECO's nets, with every other
-   routed net held (``eco/route_held.tcl``: its wire is set aside untouched,
-   its shapes stand in as special wires, which the router takes as fixed,
-   lengthened by 20 nm at each end since the router keeps no corner spacing
-   to a special wire, and it gets its own wire back afterwards; the stage
-   stops if a held wire changed). A held net whose wires run within 30 nm of
-   a new cell's M1 or M2 is routed with the ECO's nets from the start, since
-   the router never checks a held wire against a cell. The first round stops
-   after seven router iterations; each further round runs in a session of its
-   own (``eco/reroute.tcl``), releases the held nets that the previous round's
-   violations name, and routes them within their 1.0 guides, until a round
-   leaves no violation (at most four). Only the ECO's own paths are repaired,
-   routed the same way; then parasitics, GDS and the 1.1 views are written.
-   These routing steps came after the bounds below: the first run, with
-   nothing held, rerouted 120 neighbours (run ``eco_2c16aff``), and the bounds
-   were kept.
+   and the detailed router routes them on the routed 1.0 database. The router
+   also rips up and reroutes neighbours, so a further stage
+   (``eco/restore.tcl``) puts back the 1.0 wiring of each neighbour that it
+   changed, and of each ECO net that only lost pins to removed cells (its 1.0
+   wiring still joins every pin it keeps, with a stub where a lost pin was).
+   Each restore round runs the router's checker over the ECO's area, and a
+   scan of V1 cuts for the one rule the checker lacks; every restored net that
+   a marker names gets its ECO'd wiring back in the next round, until none is
+   named. Only the ECO's own paths are repaired; then parasitics, GDS and the
+   1.1 views are written. These routing steps came after the bounds below:
+   the first run rerouted 120 neighbours (run ``eco_2c16aff``), and two runs
+   that held every other net as special wires left corner-spacing markers
+   (runs ``eco_f13455a`` and ``eco_e21c392``); the bounds were kept.
 
 The cone diff of the patched synthesis (the patched RTL synthesized with the
 1.0 settings and compared with the 1.0 synthesis, ``make eco_diff``) finds four
@@ -306,7 +303,8 @@ The new logic loads 142 1.0 nets, ``lanes_mask``, ``loop_close_request``, the
 vote count and ``LOCK_LEVEL`` among them. After routing, the repair step times
 every path of both modes at SS and FF on extracted wires. It stops if a path
 that the ECO did not touch misses, and it repairs only on nets that the ECO
-touched, with every other cell and net held.
+touched, with every other cell in its place (no run so far needed a repair;
+neighbours that a repair's routing changed would not be put back).
 
 Bounds stated before the ECO run, for sign-off's frozen goals:
 

@@ -270,11 +270,9 @@ and corners), 8,765.6 um2, 52.59 mW. LVS is clean now (the shorts of
 the corner-to-corner spacing markers: most lie between an ECO wire and the
 side or a via of a held wire, which the lengthening does not cover, and some
 between two ECO wires that the router placed against a held shape. So this
-layout is not clean either, and 1.1 stays unsigned. What is left to try: keep
-the held shapes as they are but give the router's own check a pass in a last
-session with only the nets that sign-off's routing check names released (the
-unheld cleanup of all nets changed 143 neighbours, too many), or place the new
-cells away from the held wires in the first place.
+layout is not clean either, and 1.1 stays unsigned. (A later reading with the
+names unescaped found that every one of the 104 markers lies between an ECO
+wire and a held wire; none between two ECO wires.)
 
 Own scripts on this layout (``make eco_scripts``, run from the working
 checkout on the outputs of ``eco_e21c392``): the clock report in func and
@@ -287,3 +285,85 @@ shift through all 18 chains, the power ratio (link-down 0.937 mW against
 26.184 mW, 3.6%, with its bad input failing as it must) and the view check on
 the 1.1 views passed; the target ended with "1.1 own scripts: PASS". The layout picture ``runs/layout_1_1.png`` is still that of run
 ``eco_2c16aff``.
+
+Held routing checked and given up
+---------------------------------
+
+The router's checker (``drt::check_drc``, the check that sign-off's routing
+check runs) was run on the layout of ``eco_e21c392`` over the ECO's area: it
+found 105 markers that name an ECO net (sign-off's routing check: 104), and a
+scan of V1 cuts found 14 pairs of an ECO cut and a held cut nearer than 30 nm
+corner to corner, end caps not considered (the deck's V1.S.3 found 2; the
+checker has no such rule). A scratch script (not kept) then turned the held
+nets into special-wire stand-ins on that layout and ran the checker over a
+30 x 14 um area of the ``u_reg_port`` cluster, where sign-off's routing check
+has 54 markers:
+
+- stand-ins exactly as the wires (the form of run ``eco_f13455a``): 134
+  corner-spacing markers between ECO wires and stand-ins, 51 of them at the
+  54 places sign-off found, 84 at places where the real wires are clean;
+- stand-ins lengthened by 20 nm (the form of run ``eco_e21c392``): one
+  end-of-line keep-out and one minimum width, and none of the 54.
+
+So the lengthening hid the held wires' real ends from the router. With exact
+stand-ins the checker sees the markers, but run ``eco_f13455a`` shows that
+the router, while routing, did not keep clear of them. Three forms of further
+rounds were tried in the working build, each from the first round of
+``eco_e21c392`` (1_apply of that run: 135 markers naming an ECO net, 8 V1
+pairs), each round followed by the checker with every wire back, eight
+threads; none was kept:
+
+- Fillers over each marker's box on the held net, every ECO net open to the
+  router: round 1 (1,562 s, 18.1 GB) left 46 router violations naming 20 held
+  nets, and the check 56 markers and 6 V1 pairs, 42 of the 62 at new places:
+  the router moved clean ECO wires to new places beside held wires.
+- Fillers, and only the ECO nets that a report names open (91 of them, with 28
+  released held nets): the router stayed at 61 violations from its seventh
+  iteration on; the fillers left some pins no legal access. Stopped in its
+  eleventh iteration.
+- No fillers, the named ECO nets routed again from the start (the same 119
+  nets): 8 router violations naming held nets, and the check 103 markers and
+  11 V1 pairs. Of sign-off's 104 markers on ``eco_e21c392``, 58 lie within
+  50 nm of a V1 of the ECO net (read from the DEF), that is next to a pin's
+  access via, which stays by its pin however the net is routed. Stopped.
+
+The checker over the whole ECO area at once took 30 GB and was stopped for
+want of memory beside the clean release run (below); in 36 um tiles it runs in
+under 10 GB. The clean release run ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release``, started from a clone of commit ``991c81a`` while
+these rounds ran, was stopped in the 1.0 flow's ``14_eco`` stage (about two
+and a half hours in) once the rounds showed they would not converge; none of
+its results is used.
+
+The held routing is therefore dropped. The ECO routes its nets with nothing
+held again, as in run ``eco_2c16aff``, and a new stage (``eco/restore.tcl``)
+puts back the 1.0 wiring of each neighbour that the router changed, in rounds:
+round 0 restores all of them, and each later round gives the ECO'd wiring back
+to the restored nets that the checker or the V1 scan names, until neither
+names any. At worst every neighbour gets its ECO'd wiring back, which is the
+layout the router left clean.
+
+Restoring the neighbours
+------------------------
+
+First run of the restore (commit ``4557922``, working build): the apply stage
+of that commit with nothing held (371 nets routed again, 2,184 s, 22.9 GB, no
+router violation), then ``eco/restore.tcl`` in rounds, eight threads, about
+nine minutes and 8.5 GB a round:
+
+.. code-block:: text
+
+   round 0: 106 neighbours changed by the router got their 1.0 wiring back;
+            check: 180 markers naming 59 of them (94 shorts, 55 end-of-line keep-outs, ...)
+   round 1: 59 got their ECO'd wiring back, 47 keep their 1.0 wiring;
+            check: 25 markers, naming 8 of the 47 (each against a net given back in round 1)
+   round 2: 8 got their ECO'd wiring back, 39 keep their 1.0 wiring; check: no marker
+
+That gives 453 rerouted nets by sign-off's count (174 1.0 nets whose pins
+changed, 197 new nets, 15 nets of removed cells, 67 neighbours), three over
+the bound; the layout was not taken further. Of the 174, 22 only lost pins to
+the removed cells. Putting their 1.0 wiring back as well (commit
+``63298a2``) did not help: round 0's check (391 markers) named all 22, since
+the router had given their room to other ECO wiring. So the apply stage now
+keeps the wiring of a net that only lost pins through the detailed route
+(commit ``fd181b9``).

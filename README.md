@@ -18,9 +18,10 @@ Release 1.1, which adds a sticky loss-of-lock flag as a functional ECO on the
 routed 1.0 database, is built and checked in the working build but **not
 signed off**: routed with nothing held it passes every sign-off check but the
 count of rerouted nets (491 against the plan's bound of 450); routed with every
-other net held it meets that bound (432) but fails sign-off's routing and DRC
-checks on corner spacing; and it has not been run from a clean checkout
-(section Release 1.1).
+other net held it met that bound (432) but failed sign-off's routing and DRC
+checks on corner spacing, and that routing is given up; the flow now routes
+with nothing held and puts back the neighbours' 1.0 wiring; and it has not
+been run from a clean checkout (section Release 1.1).
 
 The design is **released as 1.0** at commit `6d1766c`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
@@ -106,9 +107,10 @@ byte-identical to those rebuilt). The change is the patch
 the project under `build/eco/src`. `make eco_final` synthesizes the copy with
 the 1.0 settings, finds the changed cones by function (`eco/cone_diff.py`,
 every match proved by z3), applies them to the routed 1.0 database with every
-1.0 cell in its place (`eco/apply.tcl`), routes the ECO's nets with every
-other net held (`eco/route_held.tcl`, `eco/reroute.tcl`), and repairs only
-the ECO's paths on extracted wires (`eco/repair.tcl`; nothing needed repair).
+1.0 cell in its place (`eco/apply.tcl`), routes the ECO's nets, puts back
+the 1.0 wiring of the neighbours that the router changed wherever the router's
+checker then finds the layout clean (`eco/restore.tcl`), and repairs only the
+ECO's paths on extracted wires (`eco/repair.tcl`; nothing needed repair).
 The run records are in `runs/eco_1_1.rst` and the picture, with the ECO's
 cells in red, is `runs/layout_1_1.png`.
 
@@ -142,19 +144,20 @@ What is still open for 1.1:
 
 - 1.1 has not been run by `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout, so it is not signed off. On this machine such a run takes about
-  4.5 h (the 1.0 flow alone 2 h 48 min); it is worth starting once the ECO's
-  routing passes sign-off's routing and DRC checks in the working build.
-- The current ECO routing (every other net held, commit `e21c392`) meets the
-  goal `nets_rerouted` (432) but leaves corner-to-corner spacing markers in
-  sign-off's routing and DRC checks: the held nets stand in as special wires,
-  which the router judges by fewer rules. The earlier routing with nothing
-  held (`eco_2c16aff`) was clean but rerouted 491 nets. The bound of 450 is
-  kept. Next: release for one more round the held nets that sign-off's routing
-  check names, or place the new cells clear of held wires
-  (`runs/eco_1_1.rst`, section Routing with every other net held).
-- `make eco_final` at this commit builds the held-net routing of run
-  `eco_e21c392`, so the 1.1 layout it makes fails sign-off's routing and DRC
-  checks; the committed 1.1 timing models come from that run.
+  4.5 h (the 1.0 flow alone 2 h 48 min). One was started from commit
+  `991c81a` and stopped in the 1.0 flow once the held routing it carried
+  proved unable to converge (`runs/eco_1_1.rst`, section Held routing checked
+  and given up).
+- The held routing of `eco_f13455a` and `eco_e21c392` is given up: the router
+  keeps no corner-to-corner spacing from a held wire's corners, and the
+  lengthened stand-ins hid the real ends. The ECO now routes with nothing held
+  and restores neighbours afterwards. Its first run came to 453 rerouted nets,
+  three over the bound, because the 22 nets that only lost pins could not get
+  their wiring back; the apply stage now keeps their wiring through the
+  route. The layout of that change is being built in the working build, and
+  its figures are not in this README yet.
+- The committed 1.1 timing models are those of `eco_e21c392`; they must be
+  written again from the layout that signs off.
 - Mutants: 18 of 20 control mutants are caught in the patched copy (the bar is
   14). One survivor is in a changed module, `reg_port.v` line 518 (the search
   status acknowledge's `!samp_ready_s` term held at 0). It is equivalent at
@@ -298,8 +301,8 @@ What is closed:
   passed 8 of 8 in 892 s with an empty HOME in a fresh clone of `6d1766c`
   (recorded in `runs/release_6d1766c.rst`).
 - Release 1.1 in the working build with nothing held in the ECO's routing
-  (run `eco_2c16aff`, section Release 1.1; the flow now holds the other nets,
-  run `eco_e21c392`, whose routing and DRC checks fail):
+  (run `eco_2c16aff`, section Release 1.1; the flow has changed since, see
+  there):
   the ECO of 197 cells on the routed 1.0 database, with no 1.0 cell moved or
   resized; its sign-off passes every check (bench with the new tests,
   gatesim, coverage, mutants, equivalence with the resynthesized patched RTL,
@@ -320,8 +323,9 @@ What is open:
 - Release 1.1 is not signed off: with nothing held the goal `nets_rerouted`
   fails (491 against 450, run `eco_2c16aff`); with every other net held it is
   met (432) but sign-off's routing and DRC checks fail on corner spacing (run
-  `eco_e21c392`); and no clean `make signoff SIGNOFF_FLAGS=--release` run was
-  made (section Release 1.1).
+  `eco_e21c392`); the restore of neighbours came to 453 in its first run; and
+  no clean `make signoff SIGNOFF_FLAGS=--release` run was made (section
+  Release 1.1).
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
 - The known weaknesses listed under Release 1.0, and those under Release 1.1.
