@@ -6,13 +6,8 @@ source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
-set report [open $::env(ECO_REPORT) w]
-
-proc note {text} {
-  puts "eco: $text"
-  puts $::report $text
-  flush $::report
-}
+set note_prefix "eco"
+source eco/note.tcl
 
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]

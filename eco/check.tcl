@@ -19,6 +19,31 @@
 # pair whose cuts are diagonal to each other and nearer than 30 nm is written as a marker on M2 over
 # the gap between the two cuts.
 
+# The shapes of a net's wire, each as {VIA X1 Y1 X2 Y2 X Y}: VIA is the via ("" for a segment) and X Y
+# its place
+proc wire_shapes {net} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set via ""
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+      }
+      set point [$path_shape cget -point]
+      lappend shapes [list $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$point getX] [$point getY]]
+    }
+  }
+  return $shapes
+}
+
 set margin 2000
 set box {}
 proc grow {x1 y1 x2 y2} {
@@ -35,15 +60,8 @@ foreach name $check_nets {
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     continue
   }
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      grow [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
+  foreach shape [wire_shapes $net] {
+    grow {*}[lrange $shape 1 4]
   }
 }
 foreach name $eco_insts {
@@ -128,27 +146,15 @@ for {set tx [expr {$x1 - $margin}]} {$tx < $x2 + $margin} {incr tx $tile} {
 set corner_space [expr {30 * $units / 1000}]
 proc v1_cuts {net} {
   set cuts {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set point [$path_shape cget -point]
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getName] eq "V1"} {
-          lappend cuts [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-        }
+  foreach shape [wire_shapes $net] {
+    lassign $shape via - - - - x y
+    if {$via eq ""} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+        lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
       }
     }
   }

@@ -5,13 +5,8 @@ set timing_corners {SS FF}
 source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source [file rootname $::env(STAGE_IN)]_touched.tcl
-set report [open $::env(ECO_REPORT) w]
-
-proc note {text} {
-  puts "eco repair: $text"
-  puts $::report $text
-  flush $::report
-}
+set note_prefix "eco repair"
+source eco/note.tcl
 
 # Time the routed wires in both modes at once, with scan enable and test mode free
 foreach corner {SS FF} {

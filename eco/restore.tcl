@@ -24,12 +24,8 @@
 source flow/settings.tcl
 source flow/load.tcl
 source [file rootname $::env(STAGE_IN)]_touched.tcl
-set report [open $::env(ECO_REPORT) w]
-proc note {text} {
-  puts "eco restore: $text"
-  puts $::report $text
-  flush $::report
-}
+set note_prefix "eco restore"
+source eco/note.tcl
 
 proc find_net {name} {
   set net [$::block findNet $name]
