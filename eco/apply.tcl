@@ -316,38 +316,20 @@ foreach inst [$block getInsts] {
     note "moved 1.0 cell $name"
   }
 }
-# A net that only lost pins (to removed cells) keeps its 1.0 wiring, which still joins every pin it
-# keeps, with a stub where each lost pin was: the router then routes the other nets around it (taken
-# off, its room went to other ECO nets, and its 1.0 wiring could not be put back: all 22 such nets in
-# the working run of commit 63298a2).
 set rerouted {}
-set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-    set only_lost [expr {[dict exists $start_pins $name] && [llength [net_pins $net]] > 0}]
-    if {$only_lost} {
-      set old_pins [dict get $start_pins $name]
-      foreach pin [net_pins $net] {
-        if {$pin ni $old_pins} {
-          set only_lost 0
-          break
-        }
-      }
-    }
-    if {$only_lost && [$net getWire] ne "NULL"} {
-      incr kept
-      note "kept the 1.0 wiring of $name, which only lost pins"
-    } elseif {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     lappend rerouted $name
   }
 }
-note "[llength $rerouted] nets whose pins changed, $kept of them keep their wiring; $moved 1.0 cells moved"
+note "[llength $rerouted] nets to route again, $moved 1.0 cells moved"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco11.rpt
 detailed_route -output_drc $::env(REPORTS)/eco11_drc.rpt -verbose 1
 if {![design_is_routed]} {

@@ -9,9 +9,9 @@
 # (the router's checker keeps what it read of the design from one call to the next in a session):
 #
 # - round 0: the ECO'd layout is written as DEF and compared with the 1.0 DEF (eco/restore_nets.py);
-#   each net outside the ECO's whose wiring changed gets its 1.0 wiring back (read_def of its routing),
-#   and so does each ECO net that only lost pins (to removed cells): its 1.0 wiring still joins all
-#   its pins, with a stub left where each lost pin was.
+#   each net outside the ECO's whose wiring changed gets its 1.0 wiring back (read_def of its routing).
+#   ECO nets that only lost pins (to removed cells) are left routed: put back (commit 63298a2), or kept
+#   through the detailed route (commit fd181b9), every one of them clashed with the ECO's wiring.
 # - round N > 0: each restored net that the previous round's check names gets its ECO'd wiring back.
 #
 # Each round then runs the router's checker over the ECO's area and the scan of V1 cuts (eco/check.tcl)
@@ -71,7 +71,7 @@ if {$round == 0} {
   if {[llength $restored]} {
     read_wiring $restored $work/restore.def
   }
-  note "round 0: [llength $restored] nets got their 1.0 wiring back"
+  note "round 0: [llength $restored] neighbours changed by the router got their 1.0 wiring back"
 } else {
   set previous $::env(REPORTS)/eco11_restore_round[expr {$round - 1}].rpt
   set file [open $previous]
@@ -108,7 +108,7 @@ if {$round == 0} {
   foreach name $undo {
     note "round $round: $name, named by the check of round [expr {$round - 1}], got its ECO'd wiring back"
   }
-  note "round $round: [llength $undo] nets got their ECO'd wiring back, [llength $restored] keep their 1.0 wiring"
+  note "round $round: [llength $undo] neighbours got their ECO'd wiring back, [llength $restored] keep their 1.0 wiring"
 }
 
 # The check: markers that name a restored net, or an ECO net (these the router left clean, so any

@@ -6,9 +6,7 @@
 
 OLD_DEF is the 1.0 final DEF and NEW_DEF the ECO'd layout's; ECO_NAMES lists the nets that the ECO
 routed, one a line. A net outside that list whose routing statement differs between the two DEFs is
-a neighbour that the router changed. A net of that list whose pins are some of its 1.0 pins and no
-other (it only lost pins, to removed cells) is put back as well: its 1.0 wiring still joins every
-pin it has, and keeps a stub to each pin it lost. OUT_DIR gets restore.def (their 1.0 wiring), undo.def (their
+a neighbour that the router changed. OUT_DIR gets restore.def (their 1.0 wiring), undo.def (their
 ECO'd wiring) and restore.txt (their names), each DEF holding only a NETS section with the routing
 of each net, as read_def -floorplan_initialize reads it back into a loaded database.
 """
@@ -16,7 +14,6 @@ import re
 import sys
 
 HEADER_KEYS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS")
-PINS = {}  # DEF path -> net -> its pins as (instance, pin) pairs
 
 
 def plain(name):
@@ -27,7 +24,6 @@ def read_def(path):
     """Header lines and, for every net, its name as written and its routing statement."""
     header = []
     nets = {}
-    pins = PINS.setdefault(path, {})
     with open(path) as file:
         text = file.read()
     for line in text.splitlines():
@@ -46,7 +42,6 @@ def read_def(path):
         name = entry.split(None, 1)[0]
         routing = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) .*?;\s*$", entry, re.S)
         nets[plain(name)] = (name, routing.group(0) if routing else None)
-        pins[plain(name)] = set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+", 1)[0]))
     return header, nets
 
 
@@ -78,21 +73,18 @@ def main():
     with open(eco_names) as file:
         ours = {plain(line.strip()) for line in file if line.strip()}
     changed = []
-    lost_only = 0
     for key, (name, routing) in sorted(new.items()):
-        if key not in old or routing is None or old[key][1] is None or routing == old[key][1]:
+        if key in ours or key not in old:
             continue
-        if key in ours:
-            if not PINS[new_def][key] < PINS[old_def][key]:
-                continue
-            lost_only += 1
-        changed.append(key)
+        old_routing = old[key][1]
+        if routing != old_routing and routing is not None and old_routing is not None:
+            changed.append(key)
     write_def(f"{out_dir}/restore.def", header, [old[key] for key in changed])
     write_def(f"{out_dir}/undo.def", header, [new[key] for key in changed])
     with open(f"{out_dir}/restore.txt", "w") as file:
         file.write("".join(old[key][0] + "\n" for key in changed))
     print(f"restore_nets: {len(new)} nets in the ECO'd layout, {len(ours)} routed by the ECO, "
-          f"{len(changed) - lost_only} others changed by the router, {lost_only} ECO nets that only lost pins")
+          f"{len(changed)} others changed by the router")
 
 
 if __name__ == "__main__":
