@@ -128,3 +128,21 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 27 markers
      - 8,765.6
+   * - `eco_4557922 <eco_1_1.rst>`_
+     - ``4557922``
+     - 1.1 ECO routed with nothing held, then the neighbours' 1.0 wiring put back in three rounds (39 of 106 kept it); 453 rerouted nets (bound 450), counted from the DEFs as sign-off counts; not taken to sign-off
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run (router's checker: no marker)
+     - not run
+   * - `eco_fd181b9 <eco_1_1.rst>`_
+     - ``fd181b9``
+     - as ``eco_4557922``, with the 22 nets that only lost pins kept through the route: the router changed them and 110 neighbours; stopped after restore round 2 (at least 462 rerouted nets)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run (router's checker: 14 markers left)
+     - not run

@@ -346,7 +346,7 @@ layout the router left clean.
 Restoring the neighbours
 ------------------------
 
-First run of the restore (commit ``4557922``, working build): the apply stage
+Run ``eco_4557922`` (commit ``4557922``, working build): the apply stage
 of that commit with nothing held (371 nets routed again, 2,184 s, 22.9 GB, no
 router violation), then ``eco/restore.tcl`` in rounds, eight threads, about
 nine minutes and 8.5 GB a round:
@@ -359,11 +359,35 @@ nine minutes and 8.5 GB a round:
             check: 25 markers, naming 8 of the 47 (each against a net given back in round 1)
    round 2: 8 got their ECO'd wiring back, 39 keep their 1.0 wiring; check: no marker
 
-That gives 453 rerouted nets by sign-off's count (174 1.0 nets whose pins
-changed, 197 new nets, 15 nets of removed cells, 67 neighbours), three over
-the bound; the layout was not taken further. Of the 174, 22 only lost pins to
+That gives 453 rerouted nets (174 1.0 nets whose pins changed, 197 new nets,
+15 nets of removed cells, 67 neighbours), three over the bound, counted by a
+comparison of the 1.0 and the ECO'd DEF that gives sign-off's 432 on the DEFs
+of ``eco_e21c392``; the layout was not taken further. Of the 174, 22 only lost pins to
 the removed cells. Putting their 1.0 wiring back as well (commit
 ``63298a2``) did not help: round 0's check (391 markers) named all 22, since
-the router had given their room to other ECO wiring. So the apply stage now
-keeps the wiring of a net that only lost pins through the detailed route
-(commit ``fd181b9``).
+the router had given their room to other ECO wiring.
+
+Run ``eco_fd181b9`` (commit ``fd181b9``, working build; the patched copy
+synthesized again with eight threads, the same 197 cells): the apply stage
+kept the 1.0 wiring of the 22 nets that only lost pins through the detailed
+route (2,606 s, 23.0 GB, no router violation). The router changed all 22 of
+them anyway, and 110 neighbours:
+
+.. code-block:: text
+
+   round 0: 132 nets got their 1.0 wiring back; check: 446 markers naming 78 (all 22, 56 neighbours)
+   round 1: 78 got their ECO'd wiring back, 54 keep their 1.0 wiring; check: 38 markers naming 16
+   round 2: 16 got their ECO'd wiring back, 38 keep their 1.0 wiring; check: 14 markers naming 4
+
+At most 34 neighbours would keep their 1.0 wiring, so at least 462 rerouted
+nets; the run was stopped there, and the flow went back to the form of
+``4557922`` (commit ``ecbe77a``), the better of the two at 453.
+
+So the bound of 450 is still missed, by three nets at best. Where this
+stands: with nothing held the router leaves a clean layout but moves about
+110 neighbours, and about 40 of them can be put back; holding every other net
+keeps them but leaves markers that the router does not see. What is left to
+try, neither run yet: restore by smaller groups (a net given back in one round
+can leave room for another that clashed with it), hold only the nets that a
+restore cannot put back, or a second routing pass of only the given-back
+neighbours with everything else held, judged by the checker.

@@ -20,8 +20,9 @@ signed off**: routed with nothing held it passes every sign-off check but the
 count of rerouted nets (491 against the plan's bound of 450); routed with every
 other net held it met that bound (432) but failed sign-off's routing and DRC
 checks on corner spacing, and that routing is given up; the flow now routes
-with nothing held and puts back the neighbours' 1.0 wiring; and it has not
-been run from a clean checkout (section Release 1.1).
+with nothing held and puts back the neighbours' 1.0 wiring, which came to 453
+rerouted nets, still three over; and it has not been run from a clean checkout
+(section Release 1.1).
 
 The design is **released as 1.0** at commit `6d1766c`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
@@ -121,7 +122,10 @@ failed two, routing and DRC (corner-to-corner spacing between the ECO's wires
 and held wires: 104 router markers, 27 DRC markers). The goal `nets_rerouted`
 is met (432, bound 450), LVS is clean and the record and rebuilt checks pass.
 The first run, `eco_2c16aff` (nothing held), passed every check but that
-goal. Neither layout is signed off.
+goal. Neither layout is signed off. The runs of the current routing, nothing
+held and the neighbours' 1.0 wiring put back (`eco_4557922`, `eco_fd181b9`),
+were not taken to sign-off, since their counts of rerouted nets (453 and at
+least 462) already miss the bound.
 
 | Figure | 1.0 (`signoff10_9c0693d`) | 1.1, nothing held (`eco_2c16aff`) | 1.1, other nets held (`eco_e21c392`) |
 |---|---|---|---|
@@ -151,11 +155,15 @@ What is still open for 1.1:
 - The held routing of `eco_f13455a` and `eco_e21c392` is given up: the router
   keeps no corner-to-corner spacing from a held wire's corners, and the
   lengthened stand-ins hid the real ends. The ECO now routes with nothing held
-  and restores neighbours afterwards. Its first run came to 453 rerouted nets,
-  three over the bound, because the 22 nets that only lost pins could not get
-  their wiring back; the apply stage now keeps their wiring through the
-  route. The layout of that change is being built in the working build, and
-  its figures are not in this README yet.
+  and puts back the 1.0 wiring of the neighbours that the router changed
+  (`eco/restore.tcl`). Run `eco_4557922` came to 453 rerouted nets (39 of 106
+  neighbours put back), three over the bound; keeping the wiring of the 22
+  nets that only lost pins through the route (run `eco_fd181b9`) made it
+  worse (at least 462), and the flow is back in the form of `4557922`. `make
+  eco_final` at this commit should therefore build the layout of run
+  `eco_4557922` (not run again at this commit), which misses the goal
+  `nets_rerouted` by three nets and has not been judged by sign-off. The next steps are in
+  `runs/eco_1_1.rst`, section Restoring the neighbours.
 - The committed 1.1 timing models are those of `eco_e21c392`; they must be
   written again from the layout that signs off.
 - Mutants: 18 of 20 control mutants are caught in the patched copy (the bar is
