@@ -383,6 +383,10 @@ At most 34 neighbours would keep their 1.0 wiring, so at least 462 rerouted
 nets; the run was stopped there, and the flow went back to the form of
 ``4557922`` (commit ``ecbe77a``), the better of the two at 453.
 
+The restore stage of commit ``092a8ca`` (make stage ``2_route`` in the
+working build), run on the apply output of ``eco_4557922``, gave the same
+rounds: 106 restored, 47 and then 39 kept, the check clean after round 2.
+
 So the bound of 450 is still missed, by three nets at best. Where this
 stands: with nothing held the router leaves a clean layout but moves about
 110 neighbours, and about 40 of them can be put back; holding every other net
