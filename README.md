@@ -161,9 +161,11 @@ What is still open for 1.1:
   nets that only lost pins through the route (run `eco_fd181b9`) made it
   worse (at least 462), and the flow is back in the form of `4557922`. `make
   eco_final` at this commit should therefore build the layout of run
-  `eco_4557922` (not run again at this commit), which misses the goal
-  `nets_rerouted` by three nets and has not been judged by sign-off. The next steps are in
-  `runs/eco_1_1.rst`, section Restoring the neighbours.
+  `eco_4557922`: its restore stage, run on that run's apply output at commit
+  `092a8ca`, kept the same 39 neighbours (the apply stage was not run again).
+  That layout misses the goal `nets_rerouted` by three nets and has not been
+  judged by sign-off. The next steps are in `runs/eco_1_1.rst`, section
+  Restoring the neighbours.
 - The committed 1.1 timing models are those of `eco_e21c392`; they must be
   written again from the layout that signs off.
 - Mutants: 18 of 20 control mutants are caught in the patched copy (the bar is
