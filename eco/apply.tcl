@@ -298,6 +298,227 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Keep the new flops' M2 off the wires that stay
+#
+# The scan flops are the only new cells with M2 shapes. Where one sits under an M2 wire of a net that
+# the ECO does not route, the router can clear the short only by moving that neighbour: on the layout
+# of run eco_4557922 the restore's check named six neighbours for nothing but a short to a new flop.
+# So each new flop whose M2 comes within m2_margin of such a wire moves to the free site, in its row or
+# up to flop_rows rows and flop_reach away, whose M2 meets the fewest such wires (a clock net's
+# counting ten; the nearest of those), if that is fewer than where it stands; M2 is too full for a
+# site that meets none everywhere. Every other cell stays where it is.
+set m2_margin 40
+set flop_rows 10
+set flop_reach 15000
+
+# The M2 shapes of a cell placed at X Y with orientation ORIENT (signal pins and obstructions)
+proc m2_shapes {master x0 y0 orient} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set shapes {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne "M2"} {
+      continue
+    }
+    set bx1 [$box xMin]
+    set by1 [$box yMin]
+    set bx2 [$box xMax]
+    set by2 [$box yMax]
+    switch -- $orient {
+      R0 {lassign [list $bx1 $by1 $bx2 $by2] x1 y1 x2 y2}
+      MX {lassign [list $bx1 [expr {$height - $by2}] $bx2 [expr {$height - $by1}]] x1 y1 x2 y2}
+      MY {lassign [list [expr {$width - $bx2}] $by1 [expr {$width - $bx1}] $by2] x1 y1 x2 y2}
+      R180 {lassign [list [expr {$width - $bx2}] [expr {$height - $by2}] [expr {$width - $bx1}] [expr {$height - $by1}]] x1 y1 x2 y2}
+      default {error "eco: orientation $orient"}
+    }
+    lappend shapes [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+  }
+  return $shapes
+}
+
+proc boxes_meet {a b margin} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 + $margin && $bx1 < $ax2 + $margin && $ay1 < $by2 + $margin && $by1 < $ay2 + $margin}
+}
+
+set new_flop_insts [lmap name [dict keys $new_flops] {$block findInst $name}]
+set flop_m2 [dict create]
+foreach inst $new_flop_insts {
+  lassign [$inst getLocation] x y
+  dict set flop_m2 [$inst getName] [m2_shapes [$inst getMaster] $x $y [$inst getOrient]]
+}
+if {[llength $new_flop_insts]} {
+  # The window that the flops may move in
+  set window {}
+  foreach inst $new_flop_insts {
+    set box [$inst getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set w [list [expr {[$box xMin] - $flop_reach}] [expr {[$box yMin] - ($flop_rows + 1) * $row_height}] \
+      [expr {[$box xMax] + $flop_reach}] [expr {[$box yMax] + ($flop_rows + 1) * $row_height}]]
+    lappend window $w
+  }
+  proc in_window {box} {
+    foreach w $::window {
+      if {[boxes_meet $box $w 0]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  # M2 wires and via ends of the nets that keep their wiring (pins unchanged), inside the window
+  set staying {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $start_pins [$net getName]] || [dict get $start_pins [$net getName]] ne [net_pins $net]} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+              set b [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+              if {[in_window $b]} {
+                lappend staying [list [$net getName] $b]
+              }
+            }
+          }
+        } elseif {[[$path_shape cget -layer] getName] eq "M2"} {
+          set b [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {[in_window $b]} {
+            lappend staying [list [$net getName] $b]
+          }
+        }
+      }
+    }
+  }
+  # Both kinds of box in bins of one micron, for the search below
+  set bin 1000
+  proc bin_add {bins_name key box} {
+    upvar #0 $bins_name bins
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+      for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+        dict lappend bins "$i,$j" [list $key $box]
+      }
+    }
+  }
+  proc bin_find {bins_name box margin} {
+    upvar #0 $bins_name bins
+    lassign $box x1 y1 x2 y2
+    set found {}
+    for {set i [expr {($x1 - $margin) / $::bin}]} {$i <= ($x2 + $margin) / $::bin} {incr i} {
+      for {set j [expr {($y1 - $margin) / $::bin}]} {$j <= ($y2 + $margin) / $::bin} {incr j} {
+        if {[dict exists $bins "$i,$j"]} {
+          foreach entry [dict get $bins "$i,$j"] {
+            if {[boxes_meet $box [lindex $entry 1] $margin]} {
+              lappend found [lindex $entry 0]
+            }
+          }
+        }
+      }
+    }
+    return [lsort -unique $found]
+  }
+  set wire_bins [dict create]
+  foreach wire $staying {
+    bin_add wire_bins {*}$wire
+  }
+  proc wires_met {shapes} {
+    set met {}
+    foreach shape $shapes {
+      lappend met {*}[bin_find wire_bins $shape $::m2_margin]
+    }
+    return [lsort -unique $met]
+  }
+  proc nets_weight {names} {
+    set weight 0
+    foreach name $names {
+      incr weight [expr {[[$::block findNet $name] getSigType] eq "CLOCK" ? 10 : 1}]
+    }
+    return $weight
+  }
+  # Cells in the window (the fill is out)
+  set cell_bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[in_window $b]} {
+      bin_add cell_bins [$inst getName] $b
+    }
+  }
+  foreach inst $new_flop_insts {
+    set name [$inst getName]
+    set met [wires_met [dict get $flop_m2 $name]]
+    if {![llength $met]} {
+      note "flop $name: its M2 meets no wire that stays"
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set best ""
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] rx ry
+      if {abs($ry - $y0) > $flop_rows * $height} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set row_end [expr {$rx + [$row getSiteCount] * $site}]
+      set first [expr {max($rx, $rx + (($x0 - $flop_reach - $rx) / $site) * $site)}]
+      for {set x $first} {$x + $width <= $row_end && $x <= $x0 + $flop_reach} {incr x $site} {
+        set box [list $x $ry [expr {$x + $width}] [expr {$ry + $height}]]
+        set others [bin_find cell_bins $box 0]
+        if {[llength $others] > 1 || ([llength $others] == 1 && [lindex $others 0] ne $name)} {
+          continue
+        }
+        set site_met [wires_met [m2_shapes $master $x $ry [$row getOrient]]]
+        set cost [list [nets_weight $site_met] [expr {abs($x - $x0) + abs($ry - $y0)}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || \
+            ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+          set best [list {*}$cost $x $ry [$row getOrient] $site_met]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= [nets_weight $met]} {
+      note "flop $name: its M2 meets [llength $met] wires that stay ([join $met {, }]); no free site nearby meets fewer"
+      continue
+    }
+    lassign $best weight distance x y orient site_met
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    bin_add cell_bins $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    note "flop $name: its M2 met [llength $met] wires that stay ([join $met {, }]); moved [expr {$distance / 1000.0}] um to [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orient, where it meets [llength $site_met] ([join $site_met {, }])"
+  }
+}
 foreach inst $added {
   lassign [$inst getLocation] x y
   note "placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
