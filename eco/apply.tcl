@@ -519,6 +519,25 @@ if {[llength $new_flop_insts]} {
     note "flop $name: its M2 met [llength $met] wires that stay ([join $met {, }]); moved [expr {$distance / 1000.0}] um to [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orient, where it meets [llength $site_met] ([join $site_met {, }])"
   }
 }
+# Legalize once more, so that the placer's own record (which the fill reads) has the flops' new
+# sites; the stage stops if this moves any new cell
+set before [lmap inst $added {list [$inst getLocation] [$inst getOrient]}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added old $before {
+  if {[list [$inst getLocation] [$inst getOrient]] ne $old} {
+    error "eco: the second legalization moved [$inst getName]"
+  }
+}
 foreach inst $added {
   lassign [$inst getLocation] x y
   note "placed [$inst getName] [[$inst getMaster] getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
