@@ -342,7 +342,7 @@ $(ECO_OUT)/diff/patch.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/1_synth.odb eco/cone_diff
 	python3 eco/cone_diff.py $(ECO_OUT)/diff/old.json $(ECO_OUT)/diff/new.json $(ECO_OUT)/diff $(ECO_LIBS)
 
 # Apply the cones to the routed 1.0 database, then repair only the ECO's paths on extracted wires
-$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl $(FLOW_TCL)
+$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl eco/note.tcl eco/shapes.tcl $(FLOW_TCL)
 	@mkdir -p $(ECO_OUT)/reports $(ECO_SRC)/build/start
 	cp $(DB)/final.odb $(ECO_SRC)/build/start/final.odb
 	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
@@ -352,7 +352,7 @@ $(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl 
 # ECO'd wiring back to those that the previous round's check names; until a check names none (at most
 # six rounds)
 ECO_RESTORE_ROUNDS := 0 1 2 3 4 5
-$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/restore.tcl eco/restore_nets.py eco/check.tcl
+$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/restore.tcl eco/restore_nets.py eco/check.tcl eco/shapes.tcl
 	@in=$<; for round in $(ECO_RESTORE_ROUNDS); do \
 	  out=$(ECO_OUT)/2_restore_round$$round.odb; \
 	  STAGE_IN=$$in STAGE_OUT=$$out REPORTS=$(ECO_OUT)/reports ROUND=$$round OLD_DEF=$(DB)/final.def \

@@ -8,6 +8,7 @@ set db [ord::get_db]
 source $::env(ECO_PATCH)
 set note_prefix "eco"
 source eco/note.tcl
+source eco/shapes.tcl
 
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -286,18 +287,21 @@ dict for {name sibling} $sibling_of {
   note "scan: [$inst getName] stitched ahead of [$sibling getName]"
 }
 
-# Legalize the new cells with every 1.0 cell locked in its place
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize the new cells ADDED with every 1.0 cell locked in its place
+proc legalize_new {added} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new $added
 
 # Keep the new flops' M2 off the wires that stay
 #
@@ -386,34 +390,18 @@ if {[llength $new_flop_insts]} {
     if {![dict exists $start_pins [$net getName]] || [dict get $start_pins [$net getName]] ne [net_pins $net]} {
       continue
     }
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set point [$path_shape cget -point]
-          foreach box [$via getBoxes] {
-            set layer [$box getTechLayer]
-            if {$layer ne "NULL" && [$layer getName] eq "M2"} {
-              set b [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-                [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-              if {[in_window $b]} {
-                lappend staying [list [$net getName] $b]
-              }
-            }
-          }
-        } elseif {[[$path_shape cget -layer] getName] eq "M2"} {
-          set b [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          if {[in_window $b]} {
-            lappend staying [list [$net getName] $b]
-          }
+    foreach shape [wire_shapes $net] {
+      lassign $shape via x1 y1 x2 y2 x y layer
+      if {$via ne ""} {
+        set boxes [via_boxes $via $x $y M2]
+      } elseif {$layer eq "M2"} {
+        set boxes [list [list $x1 $y1 $x2 $y2]]
+      } else {
+        continue
+      }
+      foreach b $boxes {
+        if {[in_window $b]} {
+          lappend staying [list [$net getName] $b]
         }
       }
     }
@@ -519,20 +507,11 @@ if {[llength $new_flop_insts]} {
     note "flop $name: its M2 met [llength $met] wires that stay ([join $met {, }]); moved [expr {$distance / 1000.0}] um to [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orient, where it meets [llength $site_met] ([join $site_met {, }])"
   }
 }
+
 # Legalize once more, so that the placer's own record (which the fill reads) has the flops' new
 # sites; the stage stops if this moves any new cell
 set before [lmap inst $added {list [$inst getLocation] [$inst getOrient]}]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new $added
 foreach inst $added old $before {
   if {[list [$inst getLocation] [$inst getOrient]] ne $old} {
     error "eco: the second legalization moved [$inst getName]"

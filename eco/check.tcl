@@ -19,30 +19,7 @@
 # pair whose cuts are diagonal to each other and nearer than 30 nm is written as a marker on M2 over
 # the gap between the two cuts.
 
-# The shapes of a net's wire, each as {VIA X1 Y1 X2 Y2 X Y}: VIA is the via ("" for a segment) and X Y
-# its place
-proc wire_shapes {net} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set via ""
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-      }
-      set point [$path_shape cget -point]
-      lappend shapes [list $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$point getX] [$point getY]]
-    }
-  }
-  return $shapes
-}
+source eco/shapes.tcl
 
 set margin 2000
 set box {}
@@ -148,14 +125,8 @@ proc v1_cuts {net} {
   set cuts {}
   foreach shape [wire_shapes $net] {
     lassign $shape via - - - - x y
-    if {$via eq ""} {
-      continue
-    }
-    foreach box [$via getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getName] eq "V1"} {
-        lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
+    if {$via ne ""} {
+      lappend cuts {*}[via_boxes $via $x $y V1]
     }
   }
   return $cuts
