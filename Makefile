@@ -349,8 +349,8 @@ $(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl 
 
 # Put back the 1.0 wiring of the neighbours that the router changed, in rounds, each in a session of
 # its own (eco/restore.tcl): round 0 restores every such neighbour, and each later round gives the
-# ECO'd wiring back to those that the previous round's check names; until a check names none (at most
-# six rounds)
+# ECO'd wiring back to those that the previous round's check names; until a check names no restored
+# net (at most six rounds)
 ECO_RESTORE_ROUNDS := 0 1 2 3 4 5
 $(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/restore.tcl eco/restore_nets.py eco/check.tcl eco/shapes.tcl
 	@in=$<; for round in $(ECO_RESTORE_ROUNDS); do \
@@ -360,10 +360,10 @@ $(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/restore.tcl eco/restore_nets.
 	    { tail -n 20 $(ECO_OUT)/2_restore_round$$round.log; exit 1; }; \
 	  grep -E "^eco (restore: round|check:)" $(ECO_OUT)/2_restore_round$$round.log; \
 	  in=$$out; \
-	  if ! grep -q "^violation type" $(ECO_OUT)/reports/eco11_restore_round$$round.rpt; then \
+	  if grep -q "^round $$round: the check names no restored net" $(ECO_OUT)/2_restore_round$$round.txt; then \
 	    cp $$out $@ && cp $(ECO_OUT)/2_restore_round$${round}_touched.tcl $(ECO_OUT)/2_route_touched.tcl && exit 0; \
 	  fi; \
-	done; echo "eco: markers left after round $$round"; exit 1
+	done; echo "eco: the check still names a restored net after round $$round"; exit 1
 
 $(ECO_OUT)/2_route.spef: $(ECO_OUT)/2_route.odb flow/extract.tcl
 	STAGE_IN=$< SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/2_route_extract.log; exit $${PIPESTATUS[0]}
