@@ -41,7 +41,8 @@ def read_def(path):
             sys.exit(f"restore_nets: a net entry without its end in {path}: {entry[:80]}")
         name = entry.split(None, 1)[0]
         routing = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) .*?;\s*$", entry, re.S)
-        nets[plain(name)] = (name, routing.group(0) if routing else None)
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", entry[:routing.start()] if routing else entry)
+        nets[plain(name)] = (name, routing.group(0) if routing else None, rule.group(1) if rule else None)
     return header, nets
 
 
@@ -49,8 +50,10 @@ def write_def(path, header, entries):
     with open(path, "w") as file:
         file.write("\n".join(header) + "\n")
         file.write(f"NETS {len(entries)} ;\n")
-        for name, routing in entries:
-            file.write(f"- {name} {routing}\n")
+        for name, routing, rule in entries:
+            # A net's wires follow its non-default rule only where the statement names the rule;
+            # read without it, every segment comes back at the default width (TAPER)
+            file.write(f"- {name} + NONDEFAULTRULE {rule} {routing}\n" if rule else f"- {name} {routing}\n")
         file.write("END NETS\nEND DESIGN\n")
 
 
@@ -73,7 +76,7 @@ def main():
     with open(eco_names) as file:
         ours = {plain(line.strip()) for line in file if line.strip()}
     changed = []
-    for key, (name, routing) in sorted(new.items()):
+    for key, (name, routing, _) in sorted(new.items()):
         if key in ours or key not in old:
             continue
         old_routing = old[key][1]
