@@ -268,17 +268,22 @@ The ECO stage (``eco/apply.tcl``) runs on the routed 1.0 database:
    holds.
 4. New cells are placed at the centroid of their 1.0 pins and legalized with
    every 1.0 cell locked; the fill cells in their way are removed and the gaps
-   filled again.
+   filled again. The new scan flops are the only new cells with M2 shapes: a
+   flop whose M2 meets the M2 wire of a net that keeps its wiring moves to the
+   free site within 10 rows and 15 um whose M2 meets the fewest such wires
+   (a clock net weighing ten), since the router can clear such a short only by
+   moving that neighbour.
 5. Touched nets are routed again: global routing updates them incrementally,
    and the detailed router routes them on the routed 1.0 database. The router
    also rips up and reroutes neighbours, so a further stage
    (``eco/restore.tcl``) puts back the 1.0 wiring of each neighbour that it
-   changed, and of each ECO net that only lost pins to removed cells (its 1.0
-   wiring still joins every pin it keeps, with a stub where a lost pin was).
-   Each restore round runs the router's checker over the ECO's area, and a
-   scan of V1 cuts for the one rule the checker lacks; every restored net that
-   a marker names gets its ECO'd wiring back in the next round, until none is
-   named. Only the ECO's own paths are repaired; then parasitics, GDS and the
+   changed (with its non-default rule, for clock nets). Each restore round
+   runs the router's checker over the ECO's area, and a scan of V1 cuts for
+   the one rule the checker lacks; every restored net that a marker names gets
+   its ECO'd wiring back in the next round, until none is named. Markers that
+   name only ECO nets are counted and left to sign-off's routing check. ECO
+   nets that only lost pins are routed again with the others: putting their
+   1.0 wiring back, or keeping it through the route, made more nets change. Only the ECO's own paths are repaired; then parasitics, GDS and the
    1.1 views are written. These routing steps came after the bounds below:
    the first run rerouted 120 neighbours (run ``eco_2c16aff``), and two runs
    that held every other net as special wires left corner-spacing markers

@@ -146,3 +146,21 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - not read
      - not run (router's checker: 14 markers left)
      - not run
+   * - `eco_df05b7d <eco_1_1.rst>`_
+     - ``df05b7d``
+     - as ``eco_4557922``, with the new flops moved off the M2 wires that stay: 104 neighbours changed, 41 kept their 1.0 wiring after four restore rounds; 463 rerouted nets by DEF comparison, since the 14 restored clock nets came back at the default width; not taken to sign-off
+     - +24.9 (repair stage)
+     - 0
+     - +8.8 (repair stage)
+     - not read
+     - not run (router's checker: 11 markers naming only ECO nets)
+     - not run
+   * - `eco_b9556d4 <eco_1_1.rst>`_
+     - ``b9556d4``
+     - the restore of ``b9556d4`` (clock nets read back with their rule) on the apply output of ``eco_df05b7d``: 41 of 104 neighbours kept, 449 rerouted nets; sign-off of 1.1 with ``--release``: SIGNOFF PASS, 30 checks; every own script passed
+     - +24.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,765.6

@@ -387,11 +387,123 @@ The restore stage of commit ``092a8ca`` (make stage ``2_route`` in the
 working build), run on the apply output of ``eco_4557922``, gave the same
 rounds: 106 restored, 47 and then 39 kept, the check clean after round 2.
 
-So the bound of 450 is still missed, by three nets at best. Where this
-stands: with nothing held the router leaves a clean layout but moves about
-110 neighbours, and about 40 of them can be put back; holding every other net
-keeps them but leaves markers that the router does not see. What is left to
-try, neither run yet: restore by smaller groups (a net given back in one round
-can leave room for another that clashed with it), hold only the nets that a
-restore cannot put back, or a second routing pass of only the given-back
-neighbours with everything else held, judged by the checker.
+That left the bound of 450 missed by three nets. Two things were still to
+try: restoring in smaller groups, or a second routing pass of the given-back
+neighbours with everything else held.
+
+A caveat found later (run ``eco_df05b7d`` below): the restore read each net's
+wiring without its non-default rule, so restored clock nets came back at the
+default width. The 453 of ``eco_4557922`` was summed from the restore's lists,
+not from a DEF comparison of its final layout, and may be too low by the clock
+nets among its 39; it was not measured again.
+
+New flops kept off the wires that stay
+--------------------------------------
+
+In round 0 of ``eco_4557922``, six of the 59 named neighbours were named for
+nothing but a short between their restored M2 wire and a new scan flop
+(``lock_lost``: 3 nets, ``lost_pending``: 2, ``status_data[81]``: 2, one of
+them also against an ECO net). The scan flops are the only new cells with M2
+shapes; the router cleared those shorts by moving the neighbours. Commit
+``34abee6`` moves each new flop whose M2 meets the M2 wire of a net that keeps
+its wiring (pins unchanged) to the free site within 10 rows and 15 um whose M2
+meets the fewest such wires (a clock net weighing ten):
+
+.. code-block:: text
+
+   lost_pending     met 4 wires that stay; moved 13.9 um, meets 1
+   status_data[81]  met 6; moved 5.0 um, meets 1
+   lock_lost        met 5; moved 5.1 um, meets 0
+
+Its first routed run stopped at the fill (the fill overlapped all three moved
+flops: the placer's own record still had their old sites; 2,092 s lost).
+Commit ``df05b7d`` legalizes once more after the move and stops if that moves
+a new cell.
+
+Run ``eco_df05b7d`` (working build, eight threads): apply 2,491 s, 23.3 GB,
+371 nets routed again, no router violation. The router changed 104
+neighbours. Restore rounds, 430 to 510 s and 8.3 to 9.0 GB each:
+
+.. code-block:: text
+
+   round 0: 104 got their 1.0 wiring back; check: 169 markers, 158 naming 54 of them
+   round 1: 54 given back, 50 kept; check names 7
+   round 2: 7 given back, 43 kept; check names 1 (a short to a net given back in round 2)
+   round 3: 1 given back, 42 kept; check names 1
+   round 4: 1 given back, 41 kept; check names none
+
+Eleven markers stood in every round from round 0 on, naming only ECO nets (or
+an ECO net and a net that the ECO left alone): single-net spacing and
+end-of-line markers on ``u_reg_port/_2382_`` (M5) and ``u_reg_port/net2453``
+(M4), a minimum-width marker on one new net and one end-of-line pair beside
+it. The stage then required an empty report, so it went on to round 5 and
+was stopped. The router's checker, run on 6 um boxes around these three places
+as the first call of a session, found none of them, both on the layout after
+round 2 and on the router's own output; at the same places it found only the
+real short of round 2 and four single-net markers on ``clknet_leaf_2_clk_reg``
+that the 1.0 layout has as well (sign-off's routing check passed 1.0 with 0
+violations). Commit ``2343a7e`` stops the rounds once a check names no
+restored net, and counts the markers that name none in the round's report,
+for sign-off's routing check to judge.
+
+A DEF comparison of the final layout with the 1.0 DEF then gave 463 changed,
+new or removed nets, not 449: the 14 clock nets among the 41 kept
+neighbours differed from 1.0, every segment written ``TAPER``. The DEF that
+puts wiring back named no non-default rule, so ``read_def`` brought the clock
+wires back at the default width. Commit ``b9556d4`` writes each net's rule
+into that DEF; read back, all 104 restored nets then equal their 1.0 wiring.
+
+Run eco_b9556d4
+---------------
+
+The restore stage of commit ``b9556d4`` on the apply output of
+``eco_df05b7d`` (the apply stage of ``c008629``, which only moves shared code
+into ``eco/shapes.tcl`` and a ``legalize_new`` step, gave the same placement
+up to the fill and was not routed again), then ``make eco_final eco_views``,
+working build, eight threads. The rounds were those of ``eco_df05b7d``: 104
+restored, 54, 7, 1 and 1 given back, 41 kept, and the same eleven markers
+naming only ECO nets left to sign-off. The repair stage found no ECO path
+under its margin (setup WNS +24.9 ps, hold WNS +8.8 ps on extracted wires, SS
+and FF) and passed the layout through.
+
+Rerouted nets by DEF comparison of the final layout with the 1.0 DEF: 237
+changed (174 1.0 nets whose pins changed, 63 neighbours), 197 new, 15 removed:
+**449**, one under the plan's bound of 450.
+
+Sign-off of 1.1 (``signoff run signoff/doppler_tracker_eco.toml --release
+--out build/signoff-eco11`` in the patched copy of the working build, with
+the views of this run copied into its ``views/1.1``): **SIGNOFF PASS**, 30
+checks passed; not applicable: lock (no locked copy beside the patched copy;
+``make signoff`` compares it in the source checkout), antenna, levels,
+faults. Excerpt:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  rebuilt      3 of 3 items passed
+   PASS  record       27 of 27 items passed
+   SIGNOFF PASS doppler_tracker_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+Figures: cells added 197, removed 15, moved 0, resized 0; ``nets_rerouted``
+449 (bound 450); router violations 0, DRC violations 0; setup slack func
++24.9 / +274.3 / +407.3 ps (SS / TT / FF), shift +5,416 ps at SS; hold slack
++17.3 / +17.6 / +8.4 ps (both modes); power 52.59 mW; IR drop 0.80%; clk_samp
+skew 33.3 ps and mean insertion 225.2 ps as sign-off measures them. The
+eleven checker markers that name only ECO nets were not reported by
+sign-off's routing check (0 violations). The record check compares with the
+1.1 rows of ``runs/signoff.csv``, written from run ``eco_2c16aff``; they were
+not written again.
+
+Own scripts on this layout (``make eco_scripts``, working build, four
+threads): clock report PASS in both modes at SS, TT and FF (insertion 277.1
+ps, skew 50.4 ps at SS; worst clock-path transition 81.5 / 77.6 / 78.8 ps at
+SS / TT / FF, limit 100), floorplan and chain order PASS, gated share 98.94%
+(limit 95%), SLVT share 0.94% (limit 28%), hold buffers 733 (17 on shift
+paths, at most 100), worst paths (setup +24.9 ps at SS, hold +8.4 ps at FF,
+as sign-off), gate reports, scan shift through all 18 chains (5,221 flops,
+every pattern returned), power ratio 3.6% (0.937 of 26.185 mW, limit 15%) with its bad idle activity failing as it should, view check PASS.

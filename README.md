@@ -15,14 +15,14 @@ two modes (functional and scan shift).
 ![routed layout](runs/layout.png)
 
 Release 1.1, which adds a sticky loss-of-lock flag as a functional ECO on the
-routed 1.0 database, is built and checked in the working build but **not
-signed off**: routed with nothing held it passes every sign-off check but the
-count of rerouted nets (491 against the plan's bound of 450); routed with every
-other net held it met that bound (432) but failed sign-off's routing and DRC
-checks on corner spacing, and that routing is given up; the flow now routes
-with nothing held and puts back the neighbours' 1.0 wiring, which came to 453
-rerouted nets, still three over; and it has not been run from a clean checkout
-(section Release 1.1).
+routed 1.0 database, **passes sign-off in the working build but is not yet
+released**: run `eco_b9556d4` (the ECO stages of commit `b9556d4` on the 1.0
+database of the working build) gave SIGNOFF PASS with `--release` for
+`signoff/doppler_tracker_eco.toml` (30 checks, 449 rerouted nets against the
+plan's bound of 450), and every own script passed on its layout. What is
+missing is the release run itself: `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout, about five hours on this machine, has not been run on the
+commit that holds these views (section Release 1.1).
 
 The design is **released as 1.0** at commit `6d1766c`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
@@ -88,7 +88,7 @@ Known weaknesses of the release:
   clean clone has no locked copy beside it, where sign-off reports it as not
   applicable.
 
-## Release 1.1 (not signed off)
+## Release 1.1 (passes sign-off in the working build; not released)
 
 Release 1.1 adds `LOOP_STATUS` bit 1, `LOCK_LOST`: a fall of the lock that the
 loop itself shows (a block judged below `LOCK_LEVEL`, or an `in_valid` gap
@@ -115,59 +115,65 @@ ECO's paths on extracted wires (`eco/repair.tcl`; nothing needed repair).
 The run records are in `runs/eco_1_1.rst` and the picture, with the ECO's
 cells in red, is `runs/layout_1_1.png`.
 
-The working run `eco_e21c392` (ECO stages of commit `e21c392` on the 1.0
-database of the working build), judged by `signoff run
-signoff/doppler_tracker_eco.toml` in the patched copy, passed 28 checks and
-failed two, routing and DRC (corner-to-corner spacing between the ECO's wires
-and held wires: 104 router markers, 27 DRC markers). The goal `nets_rerouted`
-is met (432, bound 450), LVS is clean and the record and rebuilt checks pass.
-The first run, `eco_2c16aff` (nothing held), passed every check but that
-goal. Neither layout is signed off. The runs of the current routing, nothing
-held and the neighbours' 1.0 wiring put back (`eco_4557922`, `eco_fd181b9`),
-were not taken to sign-off, since their counts of rerouted nets (453 and at
-least 462) already miss the bound.
+The ECO's routing went through three forms (`runs/eco_1_1.rst`). Routed with
+nothing held (`eco_2c16aff`) it passed every sign-off check but the goal
+`nets_rerouted` (491 against 450): the router moved 120 neighbours. Holding
+every other net (`eco_e21c392`) met the goal (432) but failed sign-off's
+routing and DRC checks on corner spacing, since the router keeps no
+corner-to-corner spacing from a held wire's corners; that form is given up.
+The current form routes with nothing held and then puts back the 1.0 wiring
+of each neighbour that the router changed, in rounds judged by the router's
+checker (`eco/restore.tcl`). Its first run kept 39 of 106 neighbours
+(`eco_4557922`, 453 by its lists). Two fixes brought it under the bound: new
+scan flops now move off the M2 wires of nets that stay (six neighbours had
+been moved for nothing but a short to a new flop), and restored clock nets
+are read back with their non-default rule (without it they came back at the
+default width, found in run `eco_df05b7d`).
 
-| Figure | 1.0 (`signoff10_9c0693d`) | 1.1, nothing held (`eco_2c16aff`) | 1.1, other nets held (`eco_e21c392`) |
-|---|---|---|---|
-| Synthesized cells, placed cells, registers | 63,406, 65,330, 5,218 | 63,603, 65,512, 5,221 | 63,603, 65,512, 5,221 |
-| Standard-cell area | 8,744.8 um² | 8,765.6 um² | 8,765.6 um² |
-| Setup slack, worst (SS) | +24.9 ps | +24.9 ps | +24.9 ps |
-| Hold slack, worst (FF) | +8.8 ps | +8.5 ps | +8.5 ps |
-| Workload power | 52.60 mW | 52.59 mW | 52.59 mW |
-| Cells added, removed, moved, resized | | 197, 15, 0, 0 | 197, 15, 0, 0 (bounds 240, 60, 0) |
-| Nets rerouted | | 491 (bound 450: **miss**) | 432 (bound 450: met) |
-| Sign-off routing and DRC | clean, 0 | clean, 0 | **104 router and 27 DRC markers** (corner spacing) |
-| LVS, IR drop | clean, 0.80% | clean, 0.80% | clean, passed |
+Run `eco_b9556d4` (working build, eight threads; the apply output of
+`eco_df05b7d`, whose apply stage differs from `b9556d4`'s only by shared code
+moved into `eco/shapes.tcl`, checked to give the same placement): 104
+neighbours changed by the router, 41 put back after four rounds; 449 rerouted
+nets (174 1.0 nets whose pins changed, 63 neighbours, 197 new, 15 removed),
+counted by a DEF comparison and by sign-off alike. Sign-off of that layout in
+the patched copy (`signoff run signoff/doppler_tracker_eco.toml --release`):
+**SIGNOFF PASS**, 30 checks passed, not applicable lock (no locked copy beside
+the patched copy; `make signoff` compares it in the source checkout),
+antenna, levels, faults. Own scripts (`make eco_scripts`): all passed.
 
-The clock, power-ratio and view figures of `eco_2c16aff` (insertion 277.2 ps,
-skew 50.4 ps, worst clock-path transition 81.5 / 77.6 / 78.8 ps, link-down
-3.6%) are in `runs/eco_1_1.rst`; the own scripts on `eco_e21c392` are listed
-there with what they gave.
+| Figure | 1.0 (`release_6d1766c`) | 1.1 (`eco_b9556d4`) |
+|---|---|---|
+| Synthesized cells, placed cells, registers | 63,406, 65,330, 5,218 | 63,603, 65,512, 5,221 |
+| Standard-cell area | 8,744.8 um² | 8,765.6 um² |
+| Setup slack, func, SS / TT / FF | +24.9 / +274.3 / +407.3 ps | +24.9 / +274.3 / +407.3 ps |
+| Setup slack, shift, SS | +5,416 ps | +5,416 ps |
+| Hold slack, SS / TT / FF (both modes) | +17.6 / +17.6 / +8.8 ps | +17.3 / +17.6 / +8.4 ps |
+| Workload power | 52.60 mW | 52.59 mW |
+| Link-down ratio (`scripts/power_ratio.sh`) | 3.6% (0.935 of 26.168 mW) | 3.6% (0.937 of 26.185 mW) |
+| clk_samp insertion delay, skew (SS, `make clock_report`) | 277.1 ps, 50.4 ps | 277.1 ps, 50.4 ps |
+| Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps | 81.5 / 77.6 / 78.8 ps |
+| Cells added, removed, moved, resized | | 197, 15, 0, 0 (bounds 240, 60, 0) |
+| Nets rerouted | | 449 (bound 450) |
+| Sign-off routing, DRC | 0 violations, 0 | 0 violations, 0 |
+| LVS, IR drop | clean, 0.80% | clean, 0.80% |
 
 What is still open for 1.1:
 
 - 1.1 has not been run by `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, so it is not signed off. On this machine such a run takes about
-  4.5 h (the 1.0 flow alone 2 h 48 min). One was started from commit
-  `991c81a` and stopped in the 1.0 flow once the held routing it carried
-  proved unable to converge (`runs/eco_1_1.rst`, section Held routing checked
-  and given up).
-- The held routing of `eco_f13455a` and `eco_e21c392` is given up: the router
-  keeps no corner-to-corner spacing from a held wire's corners, and the
-  lengthened stand-ins hid the real ends. The ECO now routes with nothing held
-  and puts back the 1.0 wiring of the neighbours that the router changed
-  (`eco/restore.tcl`). Run `eco_4557922` came to 453 rerouted nets (39 of 106
-  neighbours put back), three over the bound; keeping the wiring of the 22
-  nets that only lost pins through the route (run `eco_fd181b9`) made it
-  worse (at least 462), and the flow is back in the form of `4557922`. `make
-  eco_final` at this commit should therefore build the layout of run
-  `eco_4557922`: its restore stage, run on that run's apply output at commit
-  `092a8ca`, kept the same 39 neighbours (the apply stage was not run again).
-  That layout misses the goal `nets_rerouted` by three nets and has not been
-  judged by sign-off. The next steps are in `runs/eco_1_1.rst`, section
-  Restoring the neighbours.
-- The committed 1.1 timing models are those of `eco_e21c392`; they must be
-  written again from the layout that signs off.
+  checkout, so it is not released. On this machine such a run takes about five
+  hours (the 1.0 flow alone 2 h 48 min). The layout that passed is that of the
+  working build; the release run rebuilds it from the committed files, and
+  only its SIGNOFF PASS signs 1.1 off. The apply stage at this commit was not
+  routed again (its placement was compared up to the fill).
+- Eleven markers of the router's checker that name only ECO nets stood in
+  every restore round (single-net spacing and end-of-line markers, one
+  minimum-width marker); the checker on small boxes around them found none,
+  and sign-off's routing check passed the layout. The restore stage counts
+  them and leaves them to sign-off.
+- The scan of V1 cuts ignores end caps (it finds more pairs than the deck), and
+  the restore is not rerun after a repair's routing (no run needed a repair).
+- The 453 of run `eco_4557922` was summed from its lists; it read restored
+  clock nets back at the default width and may be too low. Not measured again.
 - Mutants: 18 of 20 control mutants are caught in the patched copy (the bar is
   14). One survivor is in a changed module, `reg_port.v` line 518 (the search
   status acknowledge's `!samp_ready_s` term held at 0). It is equivalent at
@@ -310,15 +316,15 @@ What is closed:
 - CI: the README's test command (`.ci/run`, which runs `scripts/ci.sh`)
   passed 8 of 8 in 892 s with an empty HOME in a fresh clone of `6d1766c`
   (recorded in `runs/release_6d1766c.rst`).
-- Release 1.1 in the working build with nothing held in the ECO's routing
-  (run `eco_2c16aff`, section Release 1.1; the flow has changed since, see
-  there):
+- Release 1.1 in the working build (run `eco_b9556d4`, section Release 1.1):
   the ECO of 197 cells on the routed 1.0 database, with no 1.0 cell moved or
-  resized; its sign-off passes every check (bench with the new tests,
-  gatesim, coverage, mutants, equivalence with the resynthesized patched RTL,
-  rtl, frozen, slack in both modes at SS, TT and FF, DRC, LVS, IR, power,
-  rebuilt views) but one goal. Every own script passed on the 1.1 layout,
-  and the flow's worst-path report reads the same +8.5 ps hold as sign-off.
+  resized and 449 rerouted nets; `signoff run
+  signoff/doppler_tracker_eco.toml --release` in the patched copy gave
+  SIGNOFF PASS (bench with the new tests, gatesim, coverage, mutants,
+  equivalence with the resynthesized patched RTL, rtl, frozen, goals, slack in
+  both modes at SS, TT and FF, routing, DRC, LVS, IR, power, rebuilt views).
+  Every own script passed on the 1.1 layout, and the flow's worst-path report
+  reads the same +8.4 ps hold at FF as sign-off.
 - CI: `.ci/run` with an empty HOME in a fresh clone of `e9e54c6` passed 10
   of 10 in 1,442 s, with the 1.1 own scripts running beside it.
 - The flow's own hold report read +6.9 ps on `scan_in[1]` where sign-off
@@ -326,16 +332,14 @@ What is closed:
   before the parasitics, so the port budgets counted from a mean clock
   arrival picked without wires (1.9 ps earlier at the chosen reference
   register). They now read the constraints again after the parasitics and
-  agree with sign-off. Sign-off's +8.8 ps holds for 1.0 and +8.5 ps for 1.1,
+  agree with sign-off. Sign-off's +8.8 ps holds for 1.0 and +8.4 ps for 1.1 (run `eco_b9556d4`; +8.5 ps in `eco_2c16aff`),
   where the reference register is picked again among the new flops.
 
 What is open:
-- Release 1.1 is not signed off: with nothing held the goal `nets_rerouted`
-  fails (491 against 450, run `eco_2c16aff`); with every other net held it is
-  met (432) but sign-off's routing and DRC checks fail on corner spacing (run
-  `eco_e21c392`); the restore of neighbours came to 453 in its first run; and
-  no clean `make signoff SIGNOFF_FLAGS=--release` run was made (section
-  Release 1.1).
+- Release 1.1 is not released: its layout passes sign-off in the working
+  build (run `eco_b9556d4`, SIGNOFF PASS with `--release`, 449 rerouted nets
+  against 450), but no clean `make signoff SIGNOFF_FLAGS=--release` run was
+  made on the commit that holds its views (section Release 1.1).
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
 - The known weaknesses listed under Release 1.0, and those under Release 1.1.
