@@ -507,3 +507,11 @@ SS / TT / FF, limit 100), floorplan and chain order PASS, gated share 98.94%
 paths, at most 100), worst paths (setup +24.9 ps at SS, hold +8.4 ps at FF,
 as sign-off), gate reports, scan shift through all 18 chains (5,221 flops,
 every pattern returned), power ratio 3.6% (0.937 of 26.185 mW, limit 15%) with its bad idle activity failing as it should, view check PASS.
+
+The apply stage of commit ``4507637`` (the code of ``c008629`` on, with
+``eco/shapes.tcl``) was then run again in the working build, eight threads:
+every per-iteration violation count of the detailed router equalled that of
+``eco_df05b7d``, its report was identical, and the DEF that restore round 0
+writes from its output was byte-identical to that of ``eco_df05b7d``. The
+restore rounds were not run again (stopped in round 0 to land), so the
+release run is the first to build the whole 1.1 layout at this commit.

@@ -163,8 +163,9 @@ What is still open for 1.1:
   checkout, so it is not released. On this machine such a run takes about five
   hours (the 1.0 flow alone 2 h 48 min). The layout that passed is that of the
   working build; the release run rebuilds it from the committed files, and
-  only its SIGNOFF PASS signs 1.1 off. The apply stage at this commit was not
-  routed again (its placement was compared up to the fill).
+  only its SIGNOFF PASS signs 1.1 off. The apply stage at commit `4507637`,
+  run again, gave a DEF byte-identical to that of `eco_df05b7d`; the restore
+  rounds after it were not run again.
 - Eleven markers of the router's checker that name only ECO nets stood in
   every restore round (single-net spacing and end-of-line markers, one
   minimum-width marker); the checker on small boxes around them found none,
