@@ -459,7 +459,7 @@ Run eco_b9556d4
 The restore stage of commit ``b9556d4`` on the apply output of
 ``eco_df05b7d`` (the apply stage of ``c008629``, which only moves shared code
 into ``eco/shapes.tcl`` and a ``legalize_new`` step, gave the same placement
-up to the fill and was not routed again), then ``make eco_final eco_views``,
+up to the fill; its routing is compared below), then ``make eco_final eco_views``,
 working build, eight threads. The rounds were those of ``eco_df05b7d``: 104
 restored, 54, 7, 1 and 1 given back, 41 kept, and the same eleven markers
 naming only ECO nets left to sign-off. The repair stage found no ECO path
