@@ -164,3 +164,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,765.6
+   * - `release_285be6c <release_285be6c.rst>`_
+     - ``285be6c``
+     - ``make signoff`` with ``--release`` from a clean checkout: 1.0 rebuilt and signed off again (29 checks, lock in the source checkout), the 1.1 ECO applied to it (449 rerouted nets) and signed off (30 checks), every own script on both layouts; release 1.1. Figures of 1.1
+     - +24.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,765.6

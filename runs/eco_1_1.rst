@@ -515,3 +515,14 @@ every per-iteration violation count of the detailed router equalled that of
 writes from its output was byte-identical to that of ``eco_df05b7d``. The
 restore rounds were not run again (stopped in round 0 to land), so the
 release run is the first to build the whole 1.1 layout at this commit.
+
+Release run
+-----------
+
+Run ``release_285be6c`` (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``
+on a clean clone of ``285be6c``, recorded in ``release_285be6c.rst``) built
+the whole 1.1 layout at that commit: the apply stage with the router
+iterations of ``eco_df05b7d``, restore rounds naming 54, 7, 1, 1 and then no
+restored net, 41 neighbours kept, and a final DEF and netlist byte-identical
+to those of ``eco_b9556d4``. Both configurations gave SIGNOFF PASS with
+``--release`` and every own script passed on both layouts.

@@ -15,16 +15,16 @@ two modes (functional and scan shift).
 ![routed layout](runs/layout.png)
 
 Release 1.1, which adds a sticky loss-of-lock flag as a functional ECO on the
-routed 1.0 database, **passes sign-off in the working build but is not yet
-released**: run `eco_b9556d4` (the ECO stages of commit `b9556d4` on the 1.0
-database of the working build) gave SIGNOFF PASS with `--release` for
-`signoff/doppler_tracker_eco.toml` (30 checks, 449 rerouted nets against the
-plan's bound of 450), and every own script passed on its layout. What is
-missing is the release run itself: `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout, about five hours on this machine, has not been run on the
-commit that holds these views (section Release 1.1).
+routed 1.0 database, is **released at commit `285be6c`**: `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of that commit built 1.0
+from synthesis to GDS and views, signed it off again, applied the ECO, and
+gave SIGNOFF PASS with `--release` for both `signoff/doppler_tracker.toml`
+and `signoff/doppler_tracker_eco.toml` (both modes, SS, TT and FF), with
+every own script passing on both layouts (run `release_285be6c`, recorded in
+`runs/release_285be6c.rst`; 449 rerouted nets against the plan's bound of
+450). Section Release 1.1 has its figures and the weaknesses left.
 
-The design is **released as 1.0** at commit `6d1766c`: `make signoff
+Release 1.0 is commit `6d1766c`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit built it from
 synthesis to GDS and the hand-off views, `signoff run
 signoff/doppler_tracker.toml --release` gave SIGNOFF PASS in both modes at
@@ -88,7 +88,7 @@ Known weaknesses of the release:
   clean clone has no locked copy beside it, where sign-off reports it as not
   applicable.
 
-## Release 1.1 (passes sign-off in the working build; not released)
+## Release 1.1
 
 Release 1.1 adds `LOOP_STATUS` bit 1, `LOCK_LOST`: a fall of the lock that the
 loop itself shows (a block judged below `LOCK_LEVEL`, or an `in_valid` gap
@@ -141,7 +141,18 @@ the patched copy (`signoff run signoff/doppler_tracker_eco.toml --release`):
 the patched copy; `make signoff` compares it in the source checkout),
 antenna, levels, faults. Own scripts (`make eco_scripts`): all passed.
 
-| Figure | 1.0 (`release_6d1766c`) | 1.1 (`eco_b9556d4`) |
+The release run `release_285be6c` (`make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` on a clean clone of commit `285be6c`, recorded in
+`runs/release_285be6c.rst`) rebuilt 1.0 (final DEF byte-identical to the
+working build's), signed it off again (SIGNOFF PASS, 29 checks, the lock
+compared in the source checkout), applied the ECO with the same router
+iterations and restore rounds as above, and built a 1.1 layout whose final
+DEF and netlist are byte-identical to those of `eco_b9556d4`. Sign-off of
+1.1 in the patched copy gave **SIGNOFF PASS** with `--release` (30 checks,
+among them frozen, goals, rebuilt and record), and every own script passed
+on both layouts. The 1.1 figures below are those of that run.
+
+| Figure | 1.0 (`release_6d1766c`) | 1.1 (`release_285be6c`) |
 |---|---|---|
 | Synthesized cells, placed cells, registers | 63,406, 65,330, 5,218 | 63,603, 65,512, 5,221 |
 | Standard-cell area | 8,744.8 um² | 8,765.6 um² |
@@ -157,15 +168,8 @@ antenna, levels, faults. Own scripts (`make eco_scripts`): all passed.
 | Sign-off routing, DRC | 0 violations, 0 | 0 violations, 0 |
 | LVS, IR drop | clean, 0.80% | clean, 0.80% |
 
-What is still open for 1.1:
+Weaknesses left in 1.1:
 
-- 1.1 has not been run by `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, so it is not released. On this machine such a run takes about five
-  hours (the 1.0 flow alone 2 h 48 min). The layout that passed is that of the
-  working build; the release run rebuilds it from the committed files, and
-  only its SIGNOFF PASS signs 1.1 off. The apply stage at commit `4507637`,
-  run again, gave a DEF byte-identical to that of `eco_df05b7d`; the restore
-  rounds after it were not run again.
 - Eleven markers of the router's checker that name only ECO nets stood in
   every restore round (single-net spacing and end-of-line markers, one
   minimum-width marker); the checker on small boxes around them found none,
@@ -317,15 +321,15 @@ What is closed:
 - CI: the README's test command (`.ci/run`, which runs `scripts/ci.sh`)
   passed 8 of 8 in 892 s with an empty HOME in a fresh clone of `6d1766c`
   (recorded in `runs/release_6d1766c.rst`).
-- Release 1.1 in the working build (run `eco_b9556d4`, section Release 1.1):
-  the ECO of 197 cells on the routed 1.0 database, with no 1.0 cell moved or
-  resized and 449 rerouted nets; `signoff run
-  signoff/doppler_tracker_eco.toml --release` in the patched copy gave
-  SIGNOFF PASS (bench with the new tests, gatesim, coverage, mutants,
-  equivalence with the resynthesized patched RTL, rtl, frozen, goals, slack in
-  both modes at SS, TT and FF, routing, DRC, LVS, IR, power, rebuilt views).
-  Every own script passed on the 1.1 layout, and the flow's worst-path report
-  reads the same +8.4 ps hold at FF as sign-off.
+- Release 1.1 (commit `285be6c`, run `release_285be6c`, section Release
+  1.1): the ECO of 197 cells on the routed 1.0 database, with no 1.0 cell
+  moved or resized and 449 rerouted nets; `make signoff
+  SIGNOFF_FLAGS=--release` on a clean clone gave SIGNOFF PASS for both
+  configurations (for 1.1: bench with the new tests, gatesim, coverage,
+  mutants, equivalence with the resynthesized patched RTL, rtl, frozen, goals,
+  slack in both modes at SS, TT and FF, routing, DRC, LVS, IR, power, rebuilt
+  views, record), and every own script passed on both layouts. The flow's
+  worst-path report reads the same +8.4 ps hold at FF as sign-off on 1.1.
 - CI: `.ci/run` with an empty HOME in a fresh clone of `e9e54c6` passed 10
   of 10 in 1,442 s, with the 1.1 own scripts running beside it.
 - The flow's own hold report read +6.9 ps on `scan_in[1]` where sign-off
@@ -337,10 +341,10 @@ What is closed:
   where the reference register is picked again among the new flops.
 
 What is open:
-- Release 1.1 is not released: its layout passes sign-off in the working
-  build (run `eco_b9556d4`, SIGNOFF PASS with `--release`, 449 rerouted nets
-  against 450), but no clean `make signoff SIGNOFF_FLAGS=--release` run was
-  made on the commit that holds its views (section Release 1.1).
+- In shift mode at FF the flow's worst-path report reads +8.4 ps on the
+  `scan_in[1]` path of 1.0, where sign-off reads +8.8 ps in both modes and
+  the report reads +8.8 ps in func (run `release_285be6c`). The cause of this
+  0.4 ps was not traced; sign-off's figure is the one that holds.
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
 - The known weaknesses listed under Release 1.0, and those under Release 1.1.
