@@ -88,7 +88,7 @@ module doppler_tracker #(
   wire         search_status_ack_raw;
   wire         search_status_ack;
   wire         loop_status_req;
-  wire [80:0]  loop_status_data;
+  wire [81:0]  loop_status_data;
   wire         loop_status_ack_raw;
   wire         loop_status_ack;
   wire         step_req;
@@ -199,6 +199,7 @@ module doppler_tracker #(
     .cfg_data           (cfg_data),
     .loop_clear         (loop_clear),
     .loop_close_request (loop_close_request),
+    .lanes_mask         (lanes_mask),
     .loop_idle          (loop_idle),
     .loop_status_req    (loop_status_req),
     .loop_status_data   (loop_status_data),

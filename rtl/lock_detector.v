@@ -8,7 +8,10 @@ module lock_detector (
   input      [3:0]  good_count,
   input             sum_valid,
   input      [13:0] lock_level,
-  output reg        locked
+  input             close_request,
+  input             lanes_mask,
+  output reg        locked,
+  output            lock_loss
 );
 
   reg  [9:0]  word_count;
@@ -17,6 +20,7 @@ module lock_detector (
   wire [13:0] block_votes;
   wire        block_end;
   wire        recent_gap;
+  wire        judged_low;
 
   // Count the votes of consecutive words as their sums arrive
   assign block_votes = vote_count + {10'd0, good_count};
@@ -51,5 +55,12 @@ module lock_detector (
       locked <= block_votes >= lock_level;
     end
   end
+
+  // A loss of lock: the indicator falls from 1 on a block judged below the
+  // level, or on a gap in the words while the lanes are open. A restart, a
+  // reset, a close request and a lanes close are not losses.
+  assign judged_low = block_end & ~recent_gap & (block_votes < lock_level);
+  assign lock_loss = locked & ~rst & ~clear & ~close_request &
+                     (word_advance ? judged_low : ~lanes_mask);
 
 endmodule

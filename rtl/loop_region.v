@@ -16,9 +16,10 @@ module loop_region (
   input  [31:0] cfg_data,
   input         loop_clear,
   input         loop_close_request,
+  input         lanes_mask,
   output        loop_idle,
   output        loop_status_req,
-  output [80:0] loop_status_data,
+  output [81:0] loop_status_data,
   input         loop_status_ack,
   output        step_req,
   output        step_up,
@@ -61,6 +62,7 @@ module loop_region (
   wire [31:0] omega_high;
   wire [31:0] rho;
   wire        locked;
+  wire        lock_loss;
   wire [15:0] step_count;
   wire        step_busy;
   wire        push_idle;
@@ -161,14 +163,17 @@ module loop_region (
 
   // Lock, offload and status
   lock_detector u_lock_detector (
-    .clk          (clk),
-    .rst          (rst),
-    .clear        (restart),
-    .word_advance (word_advance),
-    .good_count   (good_count),
-    .sum_valid    (sum_valid),
-    .lock_level   (lock_level),
-    .locked       (locked)
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (restart),
+    .word_advance  (word_advance),
+    .good_count    (good_count),
+    .sum_valid     (sum_valid),
+    .lock_level    (lock_level),
+    .close_request (loop_close_request),
+    .lanes_mask    (lanes_mask),
+    .locked        (locked),
+    .lock_loss     (lock_loss)
   );
 
   offload u_offload (
@@ -195,6 +200,7 @@ module loop_region (
     .omega_high    (omega_high),
     .rho           (rho),
     .locked        (locked),
+    .lock_loss     (lock_loss),
     .step_count    (step_count),
     .step_busy     (step_busy),
     .close_request (loop_close_request),

@@ -6,13 +6,14 @@ module loop_status (
   input      [31:0] omega_high,
   input      [31:0] rho,
   input             locked,
+  input             lock_loss,
   input      [15:0] step_count,
   input             step_busy,
   input             close_request,
   input             reg_ready,
   input             status_ack,
   output reg        status_req,
-  output reg [80:0] status_data,
+  output reg [81:0] status_data,
   output            push_idle
 );
 
@@ -24,6 +25,7 @@ module loop_status (
   reg  [11:0] period;
   reg         close_seen;
   reg         pending;
+  reg         lost_pending;
   wire        close_rise;
   wire        launch;
 
@@ -61,6 +63,18 @@ module loop_status (
     end
   end
 
+  // Keep each loss of lock until a push takes it; a loss in the push's own
+  // cycle waits for the next push. A peer in reset discards it.
+  always @(posedge clk) begin
+    if (rst | ~reg_ready) begin
+      lost_pending <= 1'b0;
+    end else if (lock_loss) begin
+      lost_pending <= 1'b1;
+    end else if (launch) begin
+      lost_pending <= 1'b0;
+    end
+  end
+
   // Four-phase push handshake
   always @(posedge clk) begin
     if (rst | ~reg_ready) begin
@@ -92,7 +106,7 @@ module loop_status (
   // Hold the status words while they are offered
   always @(posedge clk) begin
     if (launch) begin
-      status_data <= {step_count, locked, rho, omega_high};
+      status_data <= {lost_pending, step_count, locked, rho, omega_high};
     end
   end
 

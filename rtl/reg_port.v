@@ -23,7 +23,7 @@ module reg_port (
   input      [75:0] search_status_data,
   output reg        search_status_ack,
   input             loop_status_req,
-  input      [80:0] loop_status_data,
+  input      [81:0] loop_status_data,
   output reg        loop_status_ack,
 
   // laser preload
@@ -149,6 +149,7 @@ module reg_port (
   reg  [31:0] omega_status;
   reg  [31:0] rho_status;
   reg         locked;
+  reg         lock_lost;
   reg  [15:0] offload_count;
 
   // Port state
@@ -272,7 +273,7 @@ module reg_port (
         read_word = rho_status;
       end
       16'h0098: begin
-        read_word = {31'd0, locked};
+        read_word = {30'd0, lock_lost, locked};
       end
       16'h009C: begin
         read_word = {16'd0, offload_count};
@@ -552,6 +553,22 @@ module reg_port (
         locked <= loop_status_data[64];
         offload_count <= loop_status_data[80:65];
       end
+    end
+  end
+
+  // Sticky loss of lock: set by a push that carries a loss, cleared by a
+  // write of 1 to bit 1 of LOOP_STATUS. A push and a clear on one edge
+  // leave it set. A push taken while the replay runs sets nothing, because
+  // its loss comes from the configuration that the replay is restoring.
+  wire clear_lock_lost = serve_write && addr_q == 16'h0098 && wdata_q[1];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      lock_lost <= 1'b0;
+    end else if (take_loop && loop_status_data[81] && !replay_pending) begin
+      lock_lost <= 1'b1;
+    end else if (clear_lock_lost) begin
+      lock_lost <= 1'b0;
     end
   end
 

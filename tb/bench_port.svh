@@ -143,7 +143,7 @@ function automatic int default_ack_bound(input bit write, input logic [15:0] add
       return ACK_SAMP;
     end
     KIND_TUNE_RW: return ACK_LASER;
-    KIND_STATUS: return ACK_SAMP;
+    KIND_STATUS: return address == LOOP_STATUS ? ACK_READ : ACK_SAMP;
     default: return ACK_READ;
   endcase
 endfunction
@@ -330,6 +330,20 @@ task automatic register_wait(input logic [15:0] address, input logic [31:0] expe
     end
   end
 endtask
+
+// count clk_reg edges
+int  reg_cycle = 0;
+real reg_time_origin = 0.0;
+
+initial begin
+  forever begin
+    @(posedge clk_reg);
+    reg_cycle++;
+    if (reg_cycle == 1) begin
+      reg_time_origin = $realtime;
+    end
+  end
+end
 
 // watch the handshake
 // The monitor samples ahead of the access tasks, which drop reg_req as soon as they see reg_ack.

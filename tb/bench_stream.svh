@@ -39,10 +39,21 @@ logic [159:0] case_output [0:4095];
 string        case_name = "";
 int           case_length = 0;
 int           case_position = 0;
+int           case_first_capture = -1;
 bit           case_gaps = 0;
 bit           case_compare = 1;
 int           words_in = 0;
 int           words_out = 0;
+real          samp_time_origin = 0.0;
+
+// single gaps in the carrier, by capture edge or after the next request
+int           gap_capture = -1;
+int           gap_after_request = 0;
+bit           gap_request_armed = 0;
+bit           request_watch = 0;
+real          gap_armed_ns = 0.0;
+int           request_cycle = -1;
+int           first_drop_capture = -1;
 
 // output checks
 bit  outputs_armed = 0;
@@ -78,6 +89,7 @@ int    carrier_random_state = 17;
 int    carrier_words = 0;
 int    carrier_step_word = -1;
 real   carrier_step_radians = 0.0;
+int    carrier_first_capture = -1;
 
 // loop delay probe
 int  probe_pass = -1;
@@ -153,6 +165,9 @@ function automatic void carrier_next(output bit valid, output logic [127:0] data
     end
     if (probe_pass >= 0 && carrier_words < PROBE_WORDS) begin
       probe_index = carrier_words;
+    end
+    if (carrier_words == 0) begin
+      carrier_first_capture = samp_cycle + 1;
     end
     carrier_words++;
   end
@@ -272,6 +287,9 @@ function automatic void check_output();
   end else if (observed_valid && !expected_valid) begin
     fail("out_valid is high with no input word six cycles earlier (stale or misplaced word)");
   end
+  if (expected_valid && !observed_valid && first_drop_capture < 0) begin
+    first_drop_capture = samp_cycle - LATENCY;
+  end
   accepted = drops_allowed ? (observed_valid && expected_valid) : expected_valid;
   if (!drops_allowed && expected_valid && !observed_valid) begin
     fail("a word was lost: out_valid is low six cycles after its in_valid");
@@ -316,7 +334,16 @@ function automatic void drive_input();
   logic [15:0] symbols;
   bit phased;
   int case_index, probe_index;
+  fade_t saved_fade;
   index = (samp_cycle + 1) % RING;
+  if (request_watch && last_request_ns > gap_armed_ns) begin
+    request_cycle = $rtoi($floor((last_request_ns - samp_time_origin) / samp_period)) + 1;
+    request_watch = 0;
+    if (gap_request_armed) begin
+      gap_capture = request_cycle + gap_after_request;
+      gap_request_armed = 0;
+    end
+  end
   valid = 0;
   data = '0;
   symbols = '0;
@@ -329,6 +356,9 @@ function automatic void drive_input();
         data = {random_word(), random_word(), random_word(), random_word()};
       end else if (case_position < case_length) begin
         valid = 1;
+        if (case_position == 0) begin
+          case_first_capture = samp_cycle + 1;
+        end
         data = case_input[case_position];
         case_index = case_position;
         case_position++;
@@ -338,7 +368,14 @@ function automatic void drive_input();
       end
     end
     SOURCE_CARRIER: begin
-      carrier_next(valid, data, symbols, phased, probe_index);
+      if (samp_cycle + 1 == gap_capture) begin
+        saved_fade = carrier_fade;
+        carrier_fade = FADE_STOP;
+        carrier_next(valid, data, symbols, phased, probe_index);
+        carrier_fade = saved_fade;
+      end else begin
+        carrier_next(valid, data, symbols, phased, probe_index);
+      end
     end
     SOURCE_RANDOM: begin
       valid = random_below(100) < random_density;
@@ -378,6 +415,9 @@ initial begin
   forever begin
     @(posedge clk_samp);
     samp_cycle++;
+    if (samp_cycle == 1) begin
+      samp_time_origin = $realtime;
+    end
     samp_reset_edges = (rst_samp_n === 1'b0) ? samp_reset_edges + 1 : 0;
     #(samp_period / 4.0);
     check_output();

@@ -29,7 +29,7 @@ function automatic real test_length_ns(input string name);
     "search": return 300000.0;
     "gating": return 300000.0;
     "boot": return 300000.0;
-    "resets": return 1000000.0;
+    "resets": return 1200000.0;
     "laser": return 500000.0;
     default: return 10000.0;
   endcase
@@ -178,11 +178,18 @@ task automatic test_workload();
   set_gates(LANES | LOOP);
   wait_lock(20000.0, "workload");
 
+  // clear losses of the pull-in once they are pushed
+  samp_wait(PUSH_PERIOD + TAKE_MARGIN);
+  register_read(LOOP_STATUS, value);
+  write_loop_status(32'h2);
+  progress($sformatf("LOOP_STATUS %h after the pull-in, LOCK_LOST cleared", value));
+
   // track through offload steps
   while ($realtime - start_ns < SUSTAINED_NS) begin
     samp_wait(2000);
     register_read(LOOP_STATUS, value);
     check(value[0], "LOOP_STATUS.locked fell during the sustained workload");
+    check(!value[1], "LOOP_STATUS.LOCK_LOST rose during the sustained workload");
     register_read(OMEGA_STATUS, omega_status);
   end
   $display("FIGURE sustained_end_ns %0.1f", $realtime);
@@ -201,6 +208,7 @@ task automatic test_workload();
   phase_check = 0;
   set_gates(GATES_NONE);
   stream_stop(LATENCY + 4);
+  expect_loop_status(32'h0, 32'hFFFF_FFFE, "a locked pass closed by GATE_CTRL");
   repeat (4) @(posedge clk_tune);
   register_read(OFFLOAD_COUNT, offload_count);
   check(offload_count[15:0] == laser_steps, $sformatf("OFFLOAD_COUNT %0d, %0d steps seen on laser_offset",
@@ -319,6 +327,8 @@ task automatic test_registers();
   register_expect(ID, ID_VALUE, 32'hFFFF_FFFF, "clk_samp in reset");
   register_write(TWIDDLE_ADDR, 32'h10);
   laser_preload(20'h12345, -1);
+  write_loop_status(32'h2);
+  register_expect_bounded(LOOP_STATUS, 32'h0, 32'hFFFF_FFFF, ACK_READ, "clk_samp in reset");
   #(200.0);
   rst_samp_n = 1;
   wait_ready(4000.0, "after a clk_samp reset");
@@ -348,19 +358,16 @@ task automatic test_registers();
   register_write(LOCK_LEVEL, 32'd5000);
   tune_clock_running = 1;
   progress("reads and clk_samp writes are served with clk_tune stopped");
+
+  // write LOOP_STATUS
+  check_lock_lost_writes();
 endtask
 
-// check LOCK_LEVEL at its boundary
-task automatic check_lock_level();
-  logic [31:0] value;
+// build repeated blocks of 1024 words at 0 Hz
+// Three samples in ten sit 0.35 rad off their symbol, which the detector votes bad. Returns the votes of one block.
+function automatic int build_vote_block(input int length);
   int votes, error_sum, good_votes;
   real angle, in_phase, quadrature;
-  stream_stop(LATENCY + 4);
-  register_write(LOOP_GAINS, 32'h0);
-  write_omega_preload(48'h0);
-  register_write(RHO_PRELOAD, 32'h0);
-
-  // build a block with some bad votes
   votes = 0;
   for (int n = 0; n < 1024; n++) begin
     for (int k = 0; k < 8; k++) begin
@@ -373,15 +380,30 @@ task automatic check_lock_level();
     void'(derotate_word(case_input[n], 32'h0, 48'h0, error_sum, good_votes));
     votes += good_votes;
   end
-  for (int n = 1024; n < 3072; n++) begin
+  for (int n = 1024; n < length; n++) begin
     case_input[n] = case_input[n % 1024];
   end
+  return votes;
+endfunction
+
+// check LOCK_LEVEL at its boundary
+task automatic check_lock_level();
+  logic [31:0] value;
+  int votes;
+  stream_stop(LATENCY + 4);
+  register_write(LOOP_GAINS, 32'h0);
+  write_omega_preload(48'h0);
+  register_write(RHO_PRELOAD, 32'h0);
+
+  // build a block with some bad votes
+  votes = build_vote_block(3072);
   progress($sformatf("lock level: %0d good votes in each block of 1024 words", votes));
 
   // lock at the count, not above
   for (int level = votes; level <= votes + 1; level++) begin
     register_write(LOCK_LEVEL, level);
     loop_load();
+    flush_lock_lost();
     case_length = 3072;
     case_position = 0;
     case_gaps = 0;
@@ -392,6 +414,7 @@ task automatic check_lock_level();
     register_read(LOOP_STATUS, value);
     check(value[0] == (level <= votes), $sformatf("LOCK_LEVEL %0d with %0d good votes a block: locked %0d", level, votes,
                                                   value[0]));
+    check(!value[1], $sformatf("LOCK_LEVEL %0d with %0d good votes a block: LOCK_LOST set", level, votes));
     wait (stream_source == SOURCE_IDLE);
     stream_stop(LATENCY + 4);
     set_gates(LANES | LOOP);
@@ -457,6 +480,9 @@ task automatic test_lanes();
 
   // check every gain shift bit
   check_gain_shifts();
+
+  // lose lock on a counting loop
+  check_lock_lost_losses();
 
   // send a lone word
   stream_stop(LATENCY + 4);
@@ -719,6 +745,9 @@ task automatic test_gating();
   register_write(OFFLOAD_CTRL, 32'd0);
   set_gates(GATES_ALL);
   progress("configuration written to each closed region was acknowledged and took effect");
+
+  // close a locked loop
+  check_lock_lost_closes();
 endtask
 
 // boot
@@ -1046,6 +1075,11 @@ task automatic test_resets();
   progress($sformatf("clk_samp resets across a search status push: %0d pushes arrived whole, %0d were dropped", delivered,
                      dropped));
   progress("every search after those resets reported its own status once, and the count went on after the last");
+
+  // reset around a loss of lock
+  check_lock_lost_resets();
+  check_lock_lost_register_replay();
+  check_lock_lost_samp_replay();
 endtask
 
 // read the search status copies
@@ -1374,6 +1408,8 @@ task automatic test_laser();
   laser_delay_ns = 100.0;
   wait_lock(20000.0, "before the fades");
   phase_check = 0;
+  write_loop_status(32'h2);
+  expect_loop_status(32'h1, 32'hFFFF_FFFF, "before the fades");
   carrier_fade = FADE_STOP;
   samp_wait(100);
   laser_forbidden_reason = "while the samples were stopped";
@@ -1381,9 +1417,17 @@ task automatic test_laser();
   samp_wait(9000);
   laser_steps_forbidden = 0;
   register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples stopped");
+  expect_loop_status(32'h2, 32'hFFFF_FFFF, "samples stopped while locked");
+  write_loop_status(32'h2);
   carrier_fade = FADE_NONE;
   wait_lock(20000.0, "after samples stopped");
   phase_check = 0;
+
+  // clear again once the lock has held for a push period
+  // The loop can lock on the first block after the samples resume and lose it on the next, which is a loss too.
+  samp_wait(PUSH_PERIOD + TAKE_MARGIN);
+  write_loop_status(32'h2);
+  expect_loop_status(32'h1, 32'hFFFF_FFFF, "locked for a push period after the samples resumed");
   carrier_fade = FADE_NOISE;
   samp_wait(1024 + 200);
   laser_forbidden_reason = "while the samples were noise";
@@ -1391,8 +1435,11 @@ task automatic test_laser();
   samp_wait(9000);
   laser_steps_forbidden = 0;
   register_expect(LOOP_STATUS, 32'h0, 32'h1, "samples turned to noise");
+  expect_loop_status(32'h2, 32'hFFFF_FFFF, "samples turned to noise while locked");
+  write_loop_status(32'h2);
   carrier_fade = FADE_NONE;
   wait_lock(20000.0, "after noise");
+  progress("fades: stopped samples and noise each set LOCK_LOST while the loop was locked");
   wait_steps(laser_steps + 1, 2 * 4096 + 500, "after the fades");
   phase_check = 0;
   progress("fades: no offload step while samples were stopped or noise, steps resumed after");

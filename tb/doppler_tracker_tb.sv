@@ -75,6 +75,7 @@ module doppler_tracker_tb;
   `include "tb/bench_laser.svh"
   `include "tb/bench_cases.svh"
   `include "tb/bench_flows.svh"
+  `include "tb/bench_lock.svh"
   `include "tb/bench_tests.svh"
 
   // read options, start clocks
