@@ -1,6 +1,6 @@
 # Supply feed points for static IR drop
 
-set config signoff/doppler_tracker.toml
+set config signoff/doppler_tracker.common.toml
 set feed_pitch 20.0
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]

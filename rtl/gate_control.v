@@ -148,6 +148,7 @@ module gate_control (
 
   // Open at once with a clear pulse, close after the drain. The clear
   // rises with the enable, so the first edge through the gate sees it.
+  // A load window is an opening too and gets the same pulse.
   always @(posedge clk) begin
     for (region = 0; region < 3; region = region + 1) begin
       clear[region] <= 1'b0;
@@ -167,6 +168,7 @@ module gate_control (
         clear[region] <= 1'b1;
       end else if (window_start[region]) begin
         enable[region] <= 1'b1;
+        clear[region] <= 1'b1;
       end else if (window_end[region]) begin
         enable[region] <= 1'b0;
       end

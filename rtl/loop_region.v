@@ -149,6 +149,7 @@ module loop_region (
     .frequency_term (frequency_term),
     .rate_term      (rate_term),
     .term_valid     (term_valid),
+    .clear          (restart),
     .search_apply   (search_apply),
     .search_bin     (search_bin),
     .load           (loop_load),
