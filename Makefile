@@ -265,11 +265,10 @@ check_views_bad: $(DB)/final.spef
 	  echo "views: the check passed the broken views"; exit 1; fi
 	grep -E "^FAIL (pin sides|model FF clocks)" $(LOGS)/check_views_bad.log
 
-# Full sign-off: a clean clone of HEAD built to GDS and views, release 1.0 and the 1.1 ECO on it,
-# the sign-off command on both and the project's own scripts on both layouts.
-# The lock is compared in this checkout, since the clone has no locked copy beside it.
-# Sign-off runs beside the builds; make itself runs one target at a time in the clone, so that no two
-# makes share its stage stamps. SIGNOFF_FLAGS=--release gives the release bars.
+# Full sign-off: a clean clone of HEAD built to GDS and views, the sign-off command on it and the
+# project's own scripts on its layout. The lock is compared in this checkout, since the clone has no
+# locked copy beside it. Sign-off runs beside the scripts; make itself runs one target at a time in
+# the clone, so that no two makes share its stage stamps. SIGNOFF_FLAGS=--release gives the release bars.
 CLEAN := $(BUILD)/clean
 SIGNOFF_FLAGS ?=
 
@@ -277,163 +276,18 @@ signoff:
 	rm -rf $(CLEAN) && git clone -q $(CURDIR) $(CLEAN)
 	$(MAKE) -C $(CLEAN) final views
 	@status=0; \
-	for config in doppler_tracker doppler_tracker_eco; do \
-	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff-lock-$$config || status=1; \
-	done; \
+	signoff run signoff/doppler_tracker.toml --only lock --out $(BUILD)/signoff-lock || status=1; \
 	cd $(CLEAN); \
 	signoff run signoff/doppler_tracker.toml $(SIGNOFF_FLAGS) --out build/flow/signoff-full > build/flow/signoff-full.log 2>&1 & \
 	full=$$!; \
-	$(MAKE) eco_final eco_views || status=1; \
-	wait $$full || status=1; tail -n 40 build/flow/signoff-full.log; \
-	(cd $(ECO_SRC) && signoff run signoff/doppler_tracker_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco) > build/flow/signoff-eco.log 2>&1 & \
-	eco=$$!; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) check check_chain_order_bad final_shares hold_buffers path_reports || status=1; \
 	scripts/scan_shift.sh $(DB)/final.odb || status=1; \
 	scripts/power_ratio.sh $(DB)/final.odb $(DB)/final.spef || status=1; \
 	$(MAKE) check_views check_views_bad || status=1; \
-	$(MAKE) eco_scripts || status=1; \
-	wait $$eco || status=1; tail -n 40 build/flow/signoff-eco.log; \
-	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), 1.0 and 1.1, in $(CLEAN)"; \
+	wait $$full || status=1; tail -n 40 build/flow/signoff-full.log; \
+	echo "signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ), in $(CLEAN)"; \
 	exit $$status
-
-# Release 1.1: the sticky loss-of-lock flag, as a functional ECO on the routed 1.0 database.
-# The patched project is a copy of HEAD under build/eco/src with its own build folder,
-# so that its bench, RTL and cases are read from one root, as sign-off reads them.
-ECO_SRC := build/eco/src
-ECO_OUT := $(ECO_SRC)/build/eco
-ECO_SYNTH := $(ECO_SRC)/build/synth
-ECO_NETLIST := $(ECO_SYNTH)/results/asap7/doppler_tracker/base/1_2_yosys.v
-ECO_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz))) \
-	$(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
-ECO_RUN = STAGE_IN=$(1) STAGE_OUT=$(2) REPORTS=$(ECO_OUT)/reports ECO_PATCH=$(ECO_OUT)/diff/patch.tcl \
-	ECO_REPORT=$(ECO_OUT)/$(notdir $(basename $(2))).txt
-
-.PHONY: eco_src eco_synth eco_diff eco_final eco_views eco_picture eco_scripts eco_signoff
-
-$(STAMPS)/eco_src.hash: FORCE
-	$(call stamp,git rev-parse HEAD^{tree})
-
-# Apply the patch to a copy of the committed project, keeping the copy's build folder
-eco_src: $(ECO_SRC)/build/patched
-$(ECO_SRC)/build/patched: $(STAMPS)/eco_src.hash eco/lock_lost.patch
-	mkdir -p $(ECO_SRC)/build && find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	git archive HEAD | tar -x -C $(ECO_SRC)
-	cd $(ECO_SRC) && patch -p1 --forward --no-backup-if-mismatch < eco/lock_lost.patch
-	git rev-parse HEAD > $@
-
-# Synthesize the patched RTL with the 1.0 settings, again only when the patched RTL changes
-$(ECO_SRC)/build/rtl.hash: $(ECO_SRC)/build/patched
-	$(call stamp,cat $(ECO_SRC)/rtl/*.v flow/config.mk constraints/func.sdc)
-
-eco_synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_SRC)/build/rtl.hash
-	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	$(MAKE) -C $(ORFS_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SYNTH) \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.v | sort | tr '\n' ' ')" synth
-
-# Find the changed cones
-eco_diff: $(ECO_OUT)/diff/patch.tcl
-$(ECO_OUT)/diff/patch.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/1_synth.odb eco/cone_diff.py eco/netlist_json.sh
-	@mkdir -p $(ECO_OUT)/diff
-	eco/netlist_json.sh $(SYNTH_DIR)/1_2_yosys.v $(ECO_OUT)/diff/old.json
-	eco/netlist_json.sh $(ECO_NETLIST) $(ECO_OUT)/diff/new.json
-	python3 eco/cone_diff.py $(ECO_OUT)/diff/old.json $(ECO_OUT)/diff/new.json $(ECO_OUT)/diff $(ECO_LIBS)
-
-# Apply the cones to the routed 1.0 database, then repair only the ECO's paths on extracted wires
-$(ECO_OUT)/1_apply.odb: $(ECO_OUT)/diff/patch.tcl $(DB)/final.gds eco/apply.tcl eco/note.tcl eco/shapes.tcl $(FLOW_TCL)
-	@mkdir -p $(ECO_OUT)/reports $(ECO_SRC)/build/start
-	cp $(DB)/final.odb $(ECO_SRC)/build/start/final.odb
-	$(call ECO_RUN,$(DB)/final.odb,$@) $(OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_OUT)/1_apply.log; exit $${PIPESTATUS[0]}
-
-# Put back the 1.0 wiring of the neighbours that the router changed, in rounds, each in a session of
-# its own (eco/restore.tcl): round 0 restores every such neighbour, and each later round gives the
-# ECO'd wiring back to those that the previous round's check names; until a check names no restored
-# net (at most six rounds)
-ECO_RESTORE_ROUNDS := 0 1 2 3 4 5
-$(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_apply.odb eco/restore.tcl eco/restore_nets.py eco/check.tcl eco/shapes.tcl
-	@in=$<; for round in $(ECO_RESTORE_ROUNDS); do \
-	  out=$(ECO_OUT)/2_restore_round$$round.odb; \
-	  STAGE_IN=$$in STAGE_OUT=$$out REPORTS=$(ECO_OUT)/reports ROUND=$$round OLD_DEF=$(DB)/final.def \
-	    ECO_REPORT=$(ECO_OUT)/2_restore_round$$round.txt $(OPENROAD) eco/restore.tcl > $(ECO_OUT)/2_restore_round$$round.log 2>&1 || \
-	    { tail -n 20 $(ECO_OUT)/2_restore_round$$round.log; exit 1; }; \
-	  grep -E "^eco (restore: round|check:)" $(ECO_OUT)/2_restore_round$$round.log; \
-	  in=$$out; \
-	  if grep -q "^round $$round: the check names no restored net" $(ECO_OUT)/2_restore_round$$round.txt; then \
-	    cp $$out $@ && cp $(ECO_OUT)/2_restore_round$${round}_touched.tcl $(ECO_OUT)/2_route_touched.tcl && exit 0; \
-	  fi; \
-	done; echo "eco: the check still names a restored net after round $$round"; exit 1
-
-$(ECO_OUT)/2_route.spef: $(ECO_OUT)/2_route.odb flow/extract.tcl
-	STAGE_IN=$< SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/2_route_extract.log; exit $${PIPESTATUS[0]}
-
-$(ECO_OUT)/final.odb: $(ECO_OUT)/2_route.spef eco/repair.tcl
-	$(call ECO_RUN,$(ECO_OUT)/2_route.odb,$@) SPEF=$(ECO_OUT)/2_route.spef \
-	  $(OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_OUT)/final.log; exit $${PIPESTATUS[0]}
-
-# Stream, extract and write the 1.1 views as for 1.0
-$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_OUT)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_OUT)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=doppler_tracker -rd in_def=$(ECO_OUT)/final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_OUT)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_OUT)/stream.log; exit $${PIPESTATUS[0]}
-
-$(ECO_OUT)/final.spef: $(ECO_OUT)/final.gds
-	STAGE_IN=$(ECO_OUT)/final.odb SPEF_OUT=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/extract.log; exit $${PIPESTATUS[0]}
-
-eco_final: $(ECO_OUT)/final.spef
-
-eco_views: $(ECO_OUT)/final.spef flow/views.tcl
-	@mkdir -p $(ECO_OUT)/views
-	cp $(ECO_OUT)/final.gds $(ECO_OUT)/views/doppler_tracker.gds
-	for mode in func shift; do cp constraints/$$mode.sdc $(ECO_OUT)/views/doppler_tracker_$$mode.sdc; done
-	for corner in SS FF; do \
-	  STAGE_IN=$(ECO_OUT)/final.odb SPEF=$(ECO_OUT)/final.spef VIEWS=$(ECO_OUT)/views CORNER=$$corner \
-	    $(OPENROAD) flow/views.tcl > $(ECO_OUT)/views_$$corner.log 2>&1 || exit 1; \
-	done
-
-eco_picture: runs/layout_1_1.png
-runs/layout_1_1.png: $(ECO_OUT)/final.gds eco/picture.py
-	klayout -zz -rd gds=$(ECO_OUT)/final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd shown=20,30,40,50,60,70 \
-	  -rd def_file=$(ECO_OUT)/final.def -rd picture=$@ -rd width=900 -rd height=660 -r eco/picture.py
-
-# Every own script on the 1.1 layout
-ECO_LOGS := $(ECO_OUT)/logs
-eco_scripts: $(ECO_OUT)/final.spef
-	@mkdir -p $(ECO_LOGS) $(ECO_OUT)/reports
-	@status=0; \
-	for run in func:SS func:FF func:TT shift:SS shift:FF shift:TT; do \
-	  mode=$${run%%:*}; corner=$${run##*:}; \
-	  STAGE_IN=$(ECO_OUT)/final.odb SPEF=$(ECO_OUT)/final.spef MODE=$$mode CORNER=$$corner \
-	    REPORT=$(ECO_OUT)/reports/clock_$${mode}_$$corner.txt \
-	    $(OPENROAD) scripts/clock_report.tcl > $(ECO_LOGS)/clock_$${mode}_$$corner.log 2>&1 || status=1; \
-	  tail -n 1 $(ECO_OUT)/reports/clock_$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no report"; status=1; }; \
-	done; \
-	FLOORPLAN=$(DB)/2_floorplan.odb PLACED=$(ECO_OUT)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	STAGE_IN=$(ECO_OUT)/final.odb $(OPENROAD) scripts/gated_share.tcl || status=1; \
-	STAGE_IN=$(ECO_OUT)/final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
-	STAGE_IN=$(ECO_OUT)/final.odb MAX_SHIFT=$(MAX_SHIFT_HOLD_BUFFERS) $(OPENROAD) scripts/hold_buffers.tcl || status=1; \
-	for run in func:SS func:FF shift:FF; do \
-	  mode=$${run%%:*}; corner=$${run##*:}; \
-	  STAGE_IN=$(ECO_OUT)/final.odb SPEF=$(ECO_OUT)/final.spef MODE=$$mode CORNER=$$corner \
-	    REPORT=$(ECO_OUT)/reports/worst_paths_$${mode}_$$corner.txt \
-	    $(OPENROAD) scripts/worst_paths.tcl > $(ECO_LOGS)/worst_paths_$${mode}_$$corner.log 2>&1 || { echo "FAIL worst paths $$mode $$corner"; status=1; }; \
-	done; \
-	for corner in SS TT FF; do \
-	  STAGE_IN=$(ECO_OUT)/final.odb SPEF=$(ECO_OUT)/final.spef MODE=func CORNER=$$corner \
-	    REPORT=$(ECO_OUT)/reports/gates_func_$$corner.txt \
-	    $(OPENROAD) scripts/gate_report.tcl > $(ECO_LOGS)/gates_func_$$corner.log 2>&1 || { echo "FAIL gate report $$corner"; status=1; }; \
-	done; \
-	scripts/scan_shift.sh $(ECO_OUT)/final.odb || status=1; \
-	scripts/power_ratio.sh $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef || status=1; \
-	scripts/check_views.sh $(ECO_OUT)/views $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef || status=1; \
-	echo "1.1 own scripts: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status
-
-# Sign-off of the 1.1 layout, run in the patched copy
-eco_signoff: $(ECO_OUT)/final.spef
-	cd $(ECO_SRC) && signoff run signoff/doppler_tracker_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco
 
 # Feed points of the sign-off configuration, from the power grid
 feed_points: $(DB)/3_pdn.odb

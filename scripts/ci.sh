@@ -47,19 +47,6 @@ wait_rtl_checks() {
   verdict "$OUT/signoff-rtl.log"
 }
 
-eco_source() {
-  make eco_src > "$OUT/eco_src.log" 2>&1
-  local status=$?
-  grep -E "^patching|FAILED|rejects" "$OUT/eco_src.log"
-  return $status
-}
-
-wait_eco_checks() {
-  wait "$eco_pid"
-  grep -E "^(PASS|FAIL|OPEN|ERROR) " "$OUT/signoff-eco-rtl.log"
-  verdict "$OUT/signoff-eco-rtl.log"
-}
-
 place() {
   make place stitch > "$OUT/place.log" 2>&1
   local status=$?
@@ -92,16 +79,11 @@ floorplan_check_rejects_bad() {
 }
 
 step "tools" tools
-step "1.1 patch applies to a copy of the project" eco_source
 
-# Run the RTL checks of 1.0 and of the patched copy beside the flow, which takes eight threads
-echo "=== signoff $rtl_checks on 1.0 (in the background)"
+# Run the RTL checks beside the flow, which takes eight threads
+echo "=== signoff $rtl_checks (in the background)"
 signoff run signoff/doppler_tracker.toml --only "$rtl_checks" --out "$OUT/signoff-rtl" > "$OUT/signoff-rtl.log" 2>&1 &
 rtl_pid=$!
-echo "=== signoff $rtl_checks on the patched copy (in the background)"
-(cd build/eco/src && signoff run signoff/doppler_tracker_eco.toml --only "$rtl_checks" --out build/ci-rtl) \
-  > "$OUT/signoff-eco-rtl.log" 2>&1 &
-eco_pid=$!
 
 step "flow through global placement and scan stitch" place
 step "placement gate, func" place_gate func
@@ -109,8 +91,7 @@ step "placement gate, shift" place_gate shift
 step "signoff early on the placed design" signoff_early
 step "floorplan and scan targets" floorplan_check
 step "floorplan check rejects a bad floorplan" floorplan_check_rejects_bad
-step "signoff $rtl_checks on 1.0" wait_rtl_checks
-step "signoff $rtl_checks on the patched copy" wait_eco_checks
+step "signoff $rtl_checks" wait_rtl_checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # Doppler tracker 1.1 sign-off: the loss-of-lock ECO on the routed 1.0 database
-# Run from the patched copy of the project (make eco_signoff), whose paths these are.
+# Used at commit 285be6c, from the patched copy of the project (make eco_signoff there), whose paths these are.
 
 include = ["signoff/doppler_tracker.limits.toml", "signoff/doppler_tracker.common.toml"]
 design = "design.json"
