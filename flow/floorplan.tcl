@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core at the target utilization, snapped to rows and sites
+# Take the core fixed at RTL freeze, which must be whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $row_site] ne "NULL"} {
     set site [$lib findSite $row_site]
@@ -26,14 +26,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_count [expr {round(sqrt($core_area / $core_aspect_ratio) / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-set core_width [expr {round($core_aspect_ratio * $core_height / $site_width) * $site_width}]
+foreach {size pitch} [list $core_height $row_height $core_width $site_width] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "floorplan: core size $size um is not a multiple of $pitch um"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.3f x %.3f um, %.3f:1, utilization %.2f%%" $core_width $core_height \
+  [expr {$core_width / $core_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Create the core and its rows
 initialize_floorplan \

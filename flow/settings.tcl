@@ -10,8 +10,10 @@ set macro_masters {fakeregfile_128x64 fakeram7_256x32}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Floorplan
-set core_utilization 0.53
-set core_aspect_ratio 1.4
+# The core was sized at RTL freeze to 53% of that netlist at 1.4:1 and stays fixed, so that the
+# outline holds for any later netlist. Utilization at floorplan is reported, not set.
+set core_width 168.210
+set core_height 120.150
 set core_margin 2.16
 set row_site asap7sc7p5t
 set macro_halo 1.08
