@@ -225,8 +225,9 @@ Requests that meet
      - no loss; a fall one cycle earlier is a loss and the close push carries it
      - ``test=gating``
    * - a read and a clear in the first clk_reg cycle after ``rst_reg_n``
-     - served after the replay; the read returns 0 (the replay closes the
-       loop, and pushes taken during the replay set nothing), and the clear
+     - served after the replay. The read returns ``LOCK_LOST`` = 0 (pushes
+       taken during the replay set nothing) and bit 0 as the replay's close
+       push carried it (0 if the loop was already closed), and the clear
        leaves 0
      - ``test=resets``
    * - a read and a clear in the first clk_reg cycle after ``rst_samp_n``

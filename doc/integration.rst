@@ -75,9 +75,10 @@ lines at a 20 um pitch for each net, with ``VDD`` lines at y = 5, 25, ...
 105 um and ``VSS`` lines at y = 15, 35, ... 115 um. Each line feeds every
 strap of its net where it crosses it, which gives 102 feed points for each
 net. The points are listed under ``[power]`` ``sources`` in
-``signoff/doppler_tracker.toml``, and ``make feed_points`` writes them from
-the power grid. A chip grid that is coarser than this, or that misses some
-crossings, gives a larger drop inside the block than the figures below.
+``signoff/doppler_tracker.common.toml``, and ``make feed_points`` writes them
+there from the power grid. A chip grid that is coarser than this, or that
+misses some crossings, gives a larger drop inside the block than the figures
+below.
 
 .. list-table:: Static IR drop, run ``release_6d1766c``, TT, 0.7 V
    :header-rows: 1

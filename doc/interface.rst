@@ -185,13 +185,14 @@ acknowledge rises.
      - within 160 clk_reg cycles
    * - ``LASER_PRELOAD``
      - within 16 clk_reg cycles while clk_tune runs and is out of reset
-   * - any write to clk_samp or clk_tune registers while that domain is in
-       reset or being replayed
+   * - any access to a samp register while clk_samp is in reset or being
+       replayed, and a ``LASER_PRELOAD`` write while clk_tune is in reset
      - after that domain is ready, then as above
 
-Reads never wait on clk_samp or clk_tune: every read is answered from
-registers in the clk_reg domain. Only the configuration replay after a reset
-delays them. Addresses not in the map read as zero and
+Every read is answered from registers in the clk_reg domain. A read of a
+samp register waits while clk_samp is in reset and for the replay that
+follows. Every other read waits only for a replay that is running. Addresses
+not in the map read as zero and
 ignore writes, and are acknowledged like clk_reg registers. So are writes to
 read-only registers, which change nothing.
 
@@ -401,7 +402,9 @@ register port sends every RW samp register to clk_samp in this order:
 ``SEARCH_WINDOW``, ``PEAK_THRESHOLD``, ``LOCK_LEVEL``,
 ``OFFLOAD_THRESHOLD``, ``OFFLOAD_INTERVAL``, ``OFFLOAD_CTRL``,
 ``GATE_CTRL``. ``STATUS.replay_busy`` is high from the end of the reset (or
-while clk_samp is still in reset) until the last register has been taken. Commands
+while clk_samp is still in reset) until the last register has been taken. At
+the start of ``rst_samp_n`` it rises one clk_reg cycle after
+``STATUS.samp_ready`` falls. Commands
 (``LOOP_CTRL``, ``SEARCH_CTRL``, ``TWIDDLE_DATA``) and ``LASER_PRELOAD`` are
 not replayed. The register file is therefore the only source of the
 configuration, and the clk_samp copies equal it whenever the port is idle.
@@ -452,7 +455,8 @@ Requests that meet
        and strobed again.
    * - An access during ``rst_reg_n``
      - Not acknowledged. A request still high when the reset ends is served
-       after the replay.
+       after the replay, or at once while clk_samp is still in reset unless
+       it is an access to a samp register.
    * - An access to a samp register during ``rst_samp_n``
      - Not acknowledged until clk_samp is ready and replayed. Reads and
        writes of reg and tune registers are served as usual.
@@ -487,9 +491,10 @@ Requests that meet
        k+1 or later is not.
    * - A read and a clear of ``LOOP_STATUS`` in the first clk_reg cycle after
        ``rst_reg_n``
-     - Served after the replay. The read returns 0, since pushes taken while
-       the replay runs set no loss and the replay closes the loop; the clear
-       leaves 0.
+     - Served after the replay. The read returns ``LOCK_LOST`` = 0, since
+       pushes taken while the replay runs set no loss, and bit 0 as the
+       replay's close push carried it (0 if the loop was already closed).
+       The clear leaves 0.
    * - A read and a clear of ``LOOP_STATUS`` in the first clk_reg cycle after
        ``rst_samp_n`` or ``rst_tune_n``
      - Served at once. The read returns the flag as it stood before the reset;

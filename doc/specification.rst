@@ -190,7 +190,7 @@ lane's phasor:
 
   yi = (pi + 128) >>> 8,  yq = (pq + 128) >>> 8,
 
-where >>> is an arithmetic shift (a floor). The sums stay within ±92,500,
+where >>> is an arithmetic shift (a floor). The sums stay within ±92,544,
 so yi and yq always fit 10 bits and no saturation is needed. Output sample k
 is ``out_data[20k+19:20k]`` with yi in the low ten bits. ``out_valid`` is the
 word's ``in_valid``.
@@ -288,7 +288,9 @@ When both updates of theta fall in one cycle both are applied.
 
 A completed search with a peak at or above ``PEAK_THRESHOLD`` adds
 sb x 2^36 to omega once (sb is the signed bin, below), in the cycle after
-the peak is known. A ``LOOP_CTRL`` load sets theta to 0, omega and rho to
+the peak is known. If the loop region is stopped in that cycle, the
+correction is lost, and ``PEAK_BIN`` still reports the peak as applied. A
+``LOOP_CTRL`` load sets theta to 0, omega and rho to
 their preloads and clears the error pipeline (errors of words that entered
 before the load are discarded). A load overrides every other update in its
 cycle, a search correction included.
@@ -301,7 +303,8 @@ The loop counts the good votes over blocks of 1,024 consecutive valid words
 at least ``LOCK_LEVEL`` and cleared otherwise (a level above 8,192 never
 locks). A cycle with no word in the input register (``in_valid`` low, or
 masked by a close) clears ``locked`` and restarts the block, and so do a ``LOOP_CTRL`` load and
-every opening of the loop region.
+every opening of the loop region. A gap within seven cycles after a block's
+last word restarts the block unjudged.
 
 Loss of lock
 ~~~~~~~~~~~~
@@ -424,7 +427,9 @@ of the block is written at address w of the block's two macros, samples 0 to
 3 in the first and 4 to 7 in the second, one 16-bit sample per quarter of the
 64-bit word with I in the low byte. Sample index m = 8w + k. While a block is
 being transformed the other can capture, so a second start during a search
-captures at once and its transform follows the first.
+captures at once. Its transform starts in the cycle in which the first
+block's correction is applied (the cycle after its peak is known), or when
+its capture ends if that is later.
 
 Fourth power
 ~~~~~~~~~~~~
@@ -457,7 +462,8 @@ W = wr + j wi for index t, the butterfly of a = (ar, ai) and b = (br, bi) is
 The twiddle store holds index t = 0 to 255 as ``{wi, wr}`` (wi in bits
 31:16), with wr = round(32767 cos(2 pi t / 1024)) and
 wi = round(-32767 sin(2 pi t / 1024)). For t = 256 to 511 the transform uses
-W(t) = -j W(t - 256), that is (wi(t - 256), -wr(t - 256)). The processor
+W(t) = -j W(t - 256), that is (wi(t - 256), -wr(t - 256)), with wr negated
+exactly (a stored wr of -32768 gives +32768). The processor
 loads the store once after power-up through ``TWIDDLE_ADDR`` and
 ``TWIDDLE_DATA``. Its content survives every reset.
 
@@ -563,6 +569,10 @@ Clocks and root gates
 In scan shift all three run at 100 MHz through the same roots with the root
 gates held open.
 
+clk_samp and clk_tune may stop. While either is stopped, reads are served as
+usual, and a write into its domain, or a loop close that waits for an
+offload step's acknowledge, completes once the clock runs again.
+
 clk_samp enters mid-west and runs on a planned trunk along the horizontal
 centre line to three root gates at the centre of the core: ``u_gate_lanes``
 at the centre, ``u_gate_loop`` just north and ``u_gate_search`` just south.
@@ -645,20 +655,29 @@ a region at once and closes it only after it has drained, in a bounded time:
        acknowledged, push the loop status and wait for its acknowledge
      - 128 cycles of clk_samp plus 4 of clk_tune and 4 of clk_reg
 
-An aborted search reports nothing and leaves its block free. Every opening
-clears the region's valid bits, capture and transform control and the loop's
-error pipeline, so no stale word, half-captured block or old error survives
-a stop. The offload interval restarts on every opening.
+An aborted search reports nothing and leaves its block free. Every opening,
+the load window below included, clears the region's valid bits, capture and
+transform control and the loop's error pipeline on the region's first edge,
+so no stale word, half-captured block or old error survives a stop. The
+region's first edge is the one after its enable rises. In the loop region it
+advances the NCO for the word captured on the enable's edge and discards the
+errors of that word and of every earlier one. On that edge the NCO applies
+none of the loop filter's terms (P, I, the rho step into omega, R), because
+they belong to errors from before the stop. The offload interval restarts on
+every opening.
 
 A write to a clk_samp configuration register is acknowledged only after the
 value is in the region that uses it. If that region is stopped,
 ``gate_control`` opens it for the load (four cycles) and closes it again, so
-a write never waits for a restart. A region applies such a load even while
-its close request or abort is held. A twiddle write opens the search region in
-the same way and waits while a transform reads the store. While
-``rst_samp_n`` is asserted all three gates are held open so that the reset
-reaches every gated flop; after it ends they stay open until the
-configuration replay (below) delivers ``GATE_CTRL``.
+a write never waits for a restart. While the loop region is stopped, the
+lanes derotate with the NCO as it stopped. A load opening runs the loop for
+four edges and advances the NCO for each word in the input register during
+them, and a ``LOOP_CTRL`` load is applied on the second edge. A region
+applies a configuration load even while its close request or abort is held.
+A twiddle write opens the search region in the same way and waits while a
+transform reads the store. While ``rst_samp_n`` is asserted all three gates
+are held open so that the reset reaches every gated flop; after it ends they
+stay open until the configuration replay (below) delivers ``GATE_CTRL``.
 
 Crossings
 ---------
@@ -734,7 +753,8 @@ Floorplan
 ---------
 
 The outline is a 1.4:1 rectangle, wide east-west, sized at 53% utilization
-from the first synthesis. Samples flow west to east through the middle band,
+from the netlist at RTL freeze (core 168.21 x 120.15 um). It stays fixed for
+later netlists, whose utilization at floorplan is reported. Samples flow west to east through the middle band,
 which holds the lanes. The loop sits in the north-centre band directly above
 the lanes, so the NCO broadcast and the error sum run short vertical
 distances. The register port is in the north-west and the laser interface in
@@ -752,8 +772,9 @@ Static IR drop is judged with feed points where an assumed chip-level M8 grid
 at a 20 um pitch crosses the M7 straps, with 3 mW for each 128x64 macro and
 1.5 mW for the 256x32.
 
-Cells are LVT (flops and clock buffers), RVT and SLVT, with SLVT at most 28%
-of cells. Scan uses mux-D flops (SDFH, QN only, so chains invert) in 18
+Flops and tree buffers are LVT, the trunk, tree-root, ungated-tap and small
+balancing buffers SLVT, and logic LVT, RVT or SLVT, with SLVT at most 28% of
+cells. Scan uses mux-D flops (SDFH, QN only, so chains invert) in 18
 chains: 16 on clk_samp, one on clk_reg and one on clk_tune. No chain ends on
 the first stage of a synchronizer. The chains are ordered once the clock tree
 is built: each clk_samp chain stays in one region or crosses once into the
