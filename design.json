@@ -93,7 +93,8 @@
       "+test=laser",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
-      "+test=laser +seed=2"
+      "+test=laser +seed=2",
+      "+test=openings"
     ]
   },
   "spec": "doc/specification.rst",

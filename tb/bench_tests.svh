@@ -31,6 +31,7 @@ function automatic real test_length_ns(input string name);
     "boot": return 300000.0;
     "resets": return 1200000.0;
     "laser": return 500000.0;
+    "openings": return 100000.0;
     default: return 10000.0;
   endcase
 endfunction

@@ -77,6 +77,7 @@ module doppler_tracker_tb;
   `include "tb/bench_flows.svh"
   `include "tb/bench_lock.svh"
   `include "tb/bench_tests.svh"
+  `include "tb/bench_openings.svh"
 
   // read options, start clocks
   initial begin
@@ -134,7 +135,7 @@ module doppler_tracker_tb;
     $display("test %s: start, seed %0d, clk_samp period %0.3f ns", test_name, seed, samp_period);
     start_watchdog();
     case (test_name)
-      "workload", "idle", "registers", "lanes", "search", "gating", "boot", "resets", "laser": test_started = 1;
+      "workload", "idle", "registers", "lanes", "search", "gating", "boot", "resets", "laser", "openings": test_started = 1;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -1,0 +1,672 @@
+// Loop region openings
+
+localparam int TRACKED_CYCLES = 4096;
+localparam int WINDOW_EDGES = 4;
+localparam int OFFSET_STEP = 128;
+localparam int OFFSET_CAUSES = 3;
+localparam int DIAGNOSIS_WORDS = 8;
+
+typedef enum int {
+  CLOCK_UNTRACKED,
+  CLOCK_RUNS,
+  CLOCK_STOPPING,
+  CLOCK_STOPPED,
+  CLOCK_OPENING,
+  CLOCK_WINDOW_WAIT,
+  CLOCK_WINDOW
+} loop_clock_t;
+
+// loop clock as the output words show it
+loop_clock_t loop_clock = CLOCK_UNTRACKED;
+int          loop_clock_from = 0;
+int          loop_first_edge = 0;
+int          loop_last_edge = -1;
+int          window_edges = 0;
+
+// NCO and word errors expected by the bench
+logic [31:0] tracked_theta = '0;
+logic [47:0] tracked_omega = '0;
+logic [31:0] tracked_gains = '0;
+bit          tracked_valid [0:TRACKED_CYCLES-1];
+int          tracked_error [0:TRACKED_CYCLES-1];
+int          tracked_cycle = 0;
+int          tracked_words = 0;
+bit          tracked_failed = 0;
+string       tracked_context = "";
+
+// theta offset of a mismatch, narrowed by the words after it
+bit          diagnosing = 0;
+int          diagnosis_cycle = 0;
+int          diagnosis_words = 0;
+int          diagnosis_low = 0;
+int          diagnosis_high = 0;
+logic [31:0] diagnosis_theta = '0;
+string       diagnosis_context = "";
+string       diagnosis_reference = "";
+
+// P term of one word
+function automatic logic [31:0] proportional_term(input int error_sum);
+  longint error;
+  logic [63:0] term;
+  error = error_sum;
+  term = (error <<< 16) >>> tracked_gains[4:0];
+  return tracked_gains[7] ? term[31:0] : 32'h0;
+endfunction
+
+// theta after a loop edge
+// The edge advances the NCO for the word of the cycle before and adds the P term of the word nine cycles back, unless
+// that word came before the opening.
+function automatic logic [31:0] theta_after_edge(input int cycle, input int first_edge);
+  logic [31:0] theta;
+  int earlier;
+  theta = tracked_theta;
+  if (tracked_valid[(cycle - 1) % TRACKED_CYCLES]) begin
+    theta = theta + tracked_omega[44:13];
+  end
+  earlier = cycle - 9;
+  if (earlier >= first_edge && tracked_valid[earlier % TRACKED_CYCLES]) begin
+    theta = theta + proportional_term(tracked_error[earlier % TRACKED_CYCLES]);
+  end
+  return theta;
+endfunction
+
+function automatic bit derotates_with(input logic [127:0] word, input logic [31:0] theta);
+  int error_sum, good_votes;
+  return derotate_word(word, theta, tracked_omega, error_sum, good_votes) === out_data;
+endfunction
+
+// find the theta offsets that give the observed word
+// The table takes ten bits of each lane's phase, so one word fixes theta only to an interval. Offsets of theta[31:8]
+// are tried in steps of OFFSET_STEP, and the run of matches nearest zero is returned.
+function automatic bit offset_range(input logic [127:0] word, input logic [31:0] theta, output int low,
+                                   output int high);
+  int nearest;
+  bit found;
+  found = 0;
+  nearest = 0;
+  for (int distance = 0; distance <= (1 << 23) && !found; distance += OFFSET_STEP) begin
+    if (derotates_with(word, theta + 32'(distance << 8))) begin
+      nearest = distance;
+      found = 1;
+    end else if (derotates_with(word, theta - 32'(distance << 8))) begin
+      nearest = -distance;
+      found = 1;
+    end
+  end
+  low = nearest;
+  high = nearest;
+  if (!found) begin
+    return 0;
+  end
+  while (high - low < (1 << 23) && derotates_with(word, theta + 32'((high + OFFSET_STEP) << 8))) begin
+    high += OFFSET_STEP;
+  end
+  while (high - low < (1 << 23) && derotates_with(word, theta + 32'((low - OFFSET_STEP) << 8))) begin
+    low -= OFFSET_STEP;
+  end
+  return 1;
+endfunction
+
+function automatic string offset_degrees(input longint offset);
+  real degrees;
+  degrees = 360.0 * offset / 4294967296.0;
+  if (degrees < 0.0) begin
+    return $sformatf("%0.3f", degrees);
+  end
+  return $sformatf("+%0.3f", degrees);
+endfunction
+
+// name the P terms that fit an offset
+// Candidates are the words whose errors were still in the loop when its clock last stopped, alone and summed from the
+// oldest, and the sixteen words before the mismatch.
+function automatic string offset_causes(input int low, input int high, input int cycle);
+  longint term, sum, bottom, top;
+  string causes;
+  int count, first;
+  bottom = longint'(low) * 256;
+  top = longint'(high + OFFSET_STEP) * 256;
+  causes = "";
+  count = 0;
+  sum = 0;
+  first = loop_last_edge - 8;
+  for (int word = first; word <= loop_last_edge && count < OFFSET_CAUSES; word++) begin
+    if (word < 0 || !tracked_valid[word % TRACKED_CYCLES]) begin
+      continue;
+    end
+    term = $signed(proportional_term(tracked_error[word % TRACKED_CYCLES]));
+    sum += term;
+    if (term >= bottom && term < top) begin
+      causes = {causes, $sformatf("; it fits the P term of the word of cycle %0d (E %0d, P %0d)", word,
+                                  tracked_error[word % TRACKED_CYCLES], term)};
+      count++;
+    end else if (word > first && sum >= bottom && sum < top) begin
+      causes = {causes, $sformatf("; it fits the P terms of the words of cycles %0d to %0d (sum %0d)", first, word,
+                                  sum)};
+      count++;
+    end
+  end
+  for (int word = cycle - 16; word < cycle && count < OFFSET_CAUSES; word++) begin
+    if (word < 0 || !tracked_valid[word % TRACKED_CYCLES]) begin
+      continue;
+    end
+    term = $signed(proportional_term(tracked_error[word % TRACKED_CYCLES]));
+    if (term != 0 && term >= bottom && term < top) begin
+      causes = {causes, $sformatf("; it fits the P term of the word of cycle %0d (E %0d, P %0d)", word,
+                                  tracked_error[word % TRACKED_CYCLES], term)};
+      count++;
+    end
+  end
+  return causes;
+endfunction
+
+// report the offset of a mismatch
+function automatic void finish_diagnosis();
+  longint bottom, top;
+  if (!diagnosing) begin
+    return;
+  end
+  diagnosing = 0;
+  bottom = longint'(diagnosis_low) * 256;
+  top = longint'(diagnosis_high + OFFSET_STEP) * 256 - 1;
+  fail($sformatf("%s: the word of cycle %0d is derotated with theta off by %0d to %0d (%s to %s degrees, from %s)%s%s",
+                 diagnosis_context, diagnosis_cycle, bottom, top, offset_degrees(bottom), offset_degrees(top),
+                 diagnosis_words == 1 ? "this word" : $sformatf("%0d words", diagnosis_words),
+                 $sformatf(" against %h, %s", diagnosis_theta, diagnosis_reference),
+                 offset_causes(diagnosis_low, diagnosis_high, diagnosis_cycle)));
+endfunction
+
+// narrow the offset with a later word
+// A later word narrows it only while the loop adds no term that the bench lacks, so it stops at the first word that
+// fits none of the offsets left.
+function automatic void narrow_offset(input logic [127:0] word);
+  int low, high;
+  bit found;
+  found = 0;
+  low = 0;
+  high = 0;
+  for (int offset = diagnosis_low; offset <= diagnosis_high; offset += OFFSET_STEP) begin
+    if (derotates_with(word, tracked_theta + 32'(offset << 8))) begin
+      if (!found) begin
+        low = offset;
+      end
+      high = offset;
+      found = 1;
+    end
+  end
+  if (!found) begin
+    finish_diagnosis();
+    return;
+  end
+  diagnosis_low = low;
+  diagnosis_high = high;
+  diagnosis_words++;
+  if (diagnosis_words >= DIAGNOSIS_WORDS) begin
+    finish_diagnosis();
+  end
+endfunction
+
+function automatic longint offset_size(input int low, input int high);
+  longint middle;
+  middle = longint'(low) + longint'(high);
+  return middle < 0 ? -middle : middle;
+endfunction
+
+// start the report of a word derotated with the wrong theta
+// Where the rule allows two thetas the offset is taken from the nearer. While the clock runs or stays stopped the
+// offset is narrowed by the words that follow; a mismatch inside a transition is reported at once.
+function automatic void report_theta(input int cycle, input logic [127:0] word, input string reference,
+                                     input bit other_allowed, input logic [31:0] other_theta,
+                                     input string other_reference);
+  int low, high, other_low, other_high;
+  bit found, other_found;
+  tracked_failed = 1;
+  found = offset_range(word, tracked_theta, low, high);
+  other_found = other_allowed && offset_range(word, other_theta, other_low, other_high);
+  diagnosis_cycle = cycle;
+  diagnosis_words = 1;
+  diagnosis_context = tracked_context;
+  diagnosis_theta = tracked_theta;
+  diagnosis_reference = reference;
+  diagnosis_low = low;
+  diagnosis_high = high;
+  if (other_found && (!found || offset_size(other_low, other_high) < offset_size(low, high))) begin
+    found = 1;
+    diagnosis_theta = other_theta;
+    diagnosis_reference = other_reference;
+    diagnosis_low = other_low;
+    diagnosis_high = other_high;
+  end
+  if (!found) begin
+    fail($sformatf("%s: the word of cycle %0d fits no theta with omega %h; expected theta %h, %s", tracked_context,
+                   cycle, tracked_omega, tracked_theta, reference));
+    return;
+  end
+  diagnosing = 1;
+  if (loop_clock != CLOCK_RUNS && loop_clock != CLOCK_STOPPED) begin
+    finish_diagnosis();
+  end
+endfunction
+
+// name the thetas that the rule allowed
+function automatic void report_mismatch(input int cycle, input logic [127:0] word, input logic [31:0] stayed,
+                                        input logic [31:0] moved);
+  case (loop_clock)
+    CLOCK_RUNS: report_theta(cycle, word, "the running loop's theta", 0, '0, "");
+    CLOCK_STOPPING: report_theta(cycle, word, "the running loop's theta", cycle >= loop_clock_from, stayed,
+                                 "theta unchanged, as for a stop");
+    CLOCK_OPENING: report_theta(cycle, word, "theta as the loop stopped", cycle >= loop_clock_from, moved,
+                                "theta after the first edge of the opening");
+    CLOCK_WINDOW_WAIT: report_theta(cycle, word, "theta as the loop stopped", cycle >= loop_clock_from, moved,
+                                    "theta after the first edge of a load opening");
+    CLOCK_WINDOW: report_theta(cycle, word, $sformatf("theta after edge %0d of the load opening", window_edges + 1), 0,
+                               '0, "");
+    default: report_theta(cycle, word, $sformatf("theta as the loop stopped after cycle %0d", loop_last_edge), 0, '0,
+                          "");
+  endcase
+endfunction
+
+// follow the loop clock through one word
+// Where the rule allows the clock to run or to stay stopped at an edge, the word of that cycle decides, and the state
+// held so far wins a tie.
+function automatic void track_cycle(input int cycle);
+  logic [127:0] word;
+  logic [159:0] expected;
+  logic [31:0] stayed, moved;
+  bit valid, may_stay, may_run, runs;
+  int slot, first_edge, error_sum, good_votes;
+  slot = cycle % TRACKED_CYCLES;
+  valid = out_valid === 1'b1 && ring_valid[cycle % RING];
+  word = ring_data[cycle % RING];
+  error_sum = 0;
+  if (loop_clock != CLOCK_UNTRACKED && (!tracked_failed || diagnosing)) begin
+
+    // list the clock states allowed at this edge
+    may_stay = 1;
+    may_run = 1;
+    case (loop_clock)
+      CLOCK_RUNS: begin
+        may_stay = cycle < loop_clock_from;
+        may_run = !may_stay;
+      end
+      CLOCK_STOPPING: may_stay = cycle >= loop_clock_from;
+      CLOCK_STOPPED: may_run = 0;
+      CLOCK_OPENING, CLOCK_WINDOW_WAIT: may_run = cycle >= loop_clock_from;
+      default: may_stay = 0;
+    endcase
+    first_edge = (loop_clock == CLOCK_OPENING || loop_clock == CLOCK_WINDOW_WAIT) ? cycle : loop_first_edge;
+    stayed = tracked_theta;
+    moved = theta_after_edge(cycle, first_edge);
+
+    // let the word decide
+    runs = may_run && (loop_clock == CLOCK_RUNS || loop_clock == CLOCK_STOPPING || loop_clock == CLOCK_WINDOW);
+    if (valid && may_run && may_stay) begin
+      if (runs && !derotates_with(word, moved) && derotates_with(word, stayed)) begin
+        runs = 0;
+      end else if (!runs && !derotates_with(word, stayed) && derotates_with(word, moved)) begin
+        runs = 1;
+      end
+    end
+    tracked_theta = runs ? moved : stayed;
+
+    // check the word
+    if (valid) begin
+      expected = derotate_word(word, tracked_theta, tracked_omega, error_sum, good_votes);
+      if (diagnosing) begin
+        narrow_offset(word);
+      end else if (expected !== out_data) begin
+        report_mismatch(cycle, word, stayed, moved);
+      end else begin
+        tracked_words++;
+      end
+    end
+
+    // follow the clock
+    case (loop_clock)
+      CLOCK_STOPPING: begin
+        if (!runs) begin
+          loop_clock = CLOCK_STOPPED;
+          loop_last_edge = cycle - 1;
+        end
+      end
+      CLOCK_OPENING: begin
+        if (runs) begin
+          loop_clock = CLOCK_RUNS;
+          loop_first_edge = cycle;
+          loop_clock_from = cycle;
+        end
+      end
+      CLOCK_WINDOW_WAIT: begin
+        if (runs) begin
+          loop_clock = CLOCK_WINDOW;
+          loop_first_edge = cycle;
+          window_edges = 1;
+        end
+      end
+      CLOCK_WINDOW: begin
+        window_edges++;
+        if (window_edges == WINDOW_EDGES) begin
+          loop_clock = CLOCK_STOPPED;
+          loop_last_edge = cycle;
+        end
+      end
+      default: ;
+    endcase
+  end
+  tracked_valid[slot] = valid;
+  tracked_error[slot] = error_sum;
+  tracked_cycle = cycle;
+endfunction
+
+// check each output word after the stream's own checks
+initial begin
+  for (int i = 0; i < TRACKED_CYCLES; i++) begin
+    tracked_valid[i] = 0;
+    tracked_error[i] = 0;
+  end
+  forever begin
+    @(posedge clk_samp);
+    #(samp_period * 0.3);
+    if (samp_cycle > LATENCY) begin
+      track_cycle(samp_cycle - LATENCY);
+    end
+  end
+end
+
+// wait until the words of a cycle are checked
+task automatic wait_tracked(input int cycle);
+  while (tracked_cycle < cycle) begin
+    @(posedge clk_samp);
+    #(samp_period / 2.0);
+  end
+endtask
+
+// pick an omega far from a whole turn per word
+// W lies between 2^20 and 2^23, and a word's advance 8W stays at least an eighth of a turn from zero, so a word
+// derotated one advance early or late never matches.
+function automatic logic [47:0] opening_omega();
+  logic [23:0] whole, advance;
+  whole = 24'h10_0000 + 24'(random_below(24'h70_0000));
+  advance = whole << 3;
+  while (advance < 24'h20_0000 || advance > 24'hE0_0000) begin
+    whole = 24'h10_0000 + 24'(random_below(24'h70_0000));
+    advance = whole << 3;
+  end
+  return {whole, 24'(random_word())};
+endfunction
+
+// load the loop and open it with the lanes
+task automatic start_tracked_loop(input logic [31:0] gains, input logic [47:0] omega, input string context_text);
+  register_write(LOOP_GAINS, gains);
+  write_omega_preload(omega);
+  register_write(RHO_PRELOAD, 32'h0);
+  register_write(LOOP_CTRL, 32'h1);
+  set_gates(LANES | LOOP);
+  tracked_theta = '0;
+  tracked_omega = omega;
+  tracked_gains = gains;
+  tracked_failed = 0;
+  tracked_context = context_text;
+  loop_first_edge = samp_cycle;
+  loop_clock_from = samp_cycle;
+  loop_clock = CLOCK_RUNS;
+
+  // send a random word every cycle
+  random_density = 100;
+  stream_source = SOURCE_RANDOM;
+endtask
+
+// stop the words and the tracking
+task automatic stop_tracked_loop();
+  stream_stop(LATENCY + 4);
+  finish_diagnosis();
+  loop_clock = CLOCK_UNTRACKED;
+endtask
+
+// close the loop region
+// Under traffic the words show the last loop edge. Without words the clock is taken as stopped once the write is done.
+// After a mismatch the clock model is left as it is, so that the words after it can narrow the offset.
+task automatic close_tracked_loop(input logic [2:0] gates, input bit traffic, input string context_text);
+  int completed;
+  if (tracked_failed) begin
+    set_gates(gates);
+    return;
+  end
+  tracked_context = context_text;
+  loop_clock_from = samp_cycle;
+  loop_clock = CLOCK_STOPPING;
+  set_gates(gates);
+  completed = samp_cycle;
+  wait_tracked(completed);
+  if (tracked_failed) begin
+    return;
+  end
+  if (loop_clock == CLOCK_STOPPING && traffic) begin
+    tracked_failed = 1;
+    fail($sformatf("%s: the loop clock still ran at cycle %0d, after GATE_CTRL %0d closed the region", context_text,
+                   completed, gates));
+  end else if (loop_clock == CLOCK_STOPPING) begin
+    loop_clock = CLOCK_STOPPED;
+    loop_last_edge = completed;
+  end
+endtask
+
+// open the loop region
+// Under traffic the words show the first loop edge. Without words the opening is placed at the end of the write, as no
+// word then depends on where it fell.
+task automatic open_tracked_loop(input logic [2:0] gates, input bit traffic, output int requested,
+                                 output int completed);
+  requested = samp_cycle;
+  if (tracked_failed) begin
+    set_gates(gates);
+    completed = samp_cycle;
+    return;
+  end
+  if (traffic) begin
+    loop_clock_from = requested;
+    loop_clock = CLOCK_OPENING;
+  end
+  set_gates(gates);
+  completed = samp_cycle;
+  if (!traffic) begin
+    loop_first_edge = completed;
+    loop_clock_from = completed;
+    loop_clock = CLOCK_RUNS;
+    return;
+  end
+  wait_tracked(completed);
+  if (!tracked_failed && loop_clock == CLOCK_OPENING) begin
+    tracked_failed = 1;
+    fail($sformatf("%s: no word was advanced in cycles %0d to %0d, so GATE_CTRL %0d never opened the loop region",
+                   tracked_context, requested, completed, gates));
+  end
+endtask
+
+// write a loop register while the region is stopped
+// The write opens the region for four edges somewhere between the request and the acknowledge, and the words show
+// where.
+task automatic write_in_window(input logic [15:0] address, input logic [31:0] value, input bit traffic,
+                               output int requested, output int completed);
+  requested = samp_cycle;
+  if (tracked_failed) begin
+    register_write(address, value);
+    completed = samp_cycle;
+    return;
+  end
+  window_edges = 0;
+  loop_clock_from = requested;
+  loop_clock = CLOCK_WINDOW_WAIT;
+  register_write(address, value);
+  completed = samp_cycle;
+  wait_tracked(completed);
+  if (tracked_failed) begin
+    return;
+  end
+  if (loop_clock == CLOCK_WINDOW) begin
+    tracked_failed = 1;
+    fail($sformatf("%s: the load opening still ran at cycle %0d, after the write completed", tracked_context,
+                   completed));
+  end else if (loop_clock == CLOCK_WINDOW_WAIT && traffic) begin
+    tracked_failed = 1;
+    fail($sformatf("%s: no word was advanced between cycles %0d and %0d, so the write never opened the loop region",
+                   tracked_context, requested, completed));
+  end else begin
+    loop_clock = CLOCK_STOPPED;
+  end
+endtask
+
+// sequence 1: full openings after a stop under traffic
+task automatic check_full_opening();
+  logic [47:0] omega;
+  int requested, completed, words, stop;
+  omega = opening_omega();
+  words = tracked_words;
+  start_tracked_loop(32'h0000_0080, omega, "sequence 1, loop running");
+  samp_wait(200 + random_below(201));
+  progress($sformatf("sequence 1: W %0d, %0d words through the running loop", omega[47:24], tracked_words - words));
+
+  // stop the loop under traffic
+  close_tracked_loop(LANES, 1, "sequence 1, loop closing under traffic");
+  stop = loop_last_edge;
+  words = tracked_words;
+  samp_wait(40);
+  if (!tracked_failed) begin
+    progress($sformatf("sequence 1: loop clock stopped after cycle %0d, %0d words since with theta as it stopped", stop,
+                       tracked_words - words));
+  end
+
+  // close the lanes, reopen the loop alone, then the lanes
+  set_gates(GATES_NONE);
+  open_tracked_loop(LOOP, 0, requested, completed);
+  if (!tracked_failed) begin
+    tracked_context = $sformatf("sequence 1, loop stopped after cycle %0d and reopened in cycles %0d to %0d", stop,
+                                requested, completed);
+  end
+  words = tracked_words;
+  set_gates(LANES | LOOP);
+  samp_wait(100 + random_below(101));
+  if (!tracked_failed) begin
+    progress($sformatf("sequence 1: loop reopened with no word in the lanes, %0d words since from theta as it stopped",
+                       tracked_words - words));
+  end
+  stop_tracked_loop();
+endtask
+
+// sequence 1 with a load opening: a write opens the stopped loop while the lanes are closed
+task automatic check_stopped_load();
+  logic [47:0] omega;
+  int requested, completed, words, stop;
+  string name;
+  name = "sequence 1 with a load opening";
+  omega = opening_omega();
+  words = tracked_words;
+  start_tracked_loop(32'h0000_0080, omega, {name, ", loop running"});
+  samp_wait(200 + random_below(201));
+  progress($sformatf("%s: W %0d, %0d words through the running loop", name, omega[47:24], tracked_words - words));
+
+  // stop under traffic, close the lanes, write LOCK_LEVEL
+  close_tracked_loop(LANES, 1, {name, ", loop closing under traffic"});
+  stop = loop_last_edge;
+  set_gates(GATES_NONE);
+  write_in_window(LOCK_LEVEL, 32'd6000 + random_below(200), 0, requested, completed);
+  if (!tracked_failed) begin
+    tracked_context = $sformatf("%s, loop stopped after cycle %0d and opened by LOCK_LEVEL in cycles %0d to %0d", name,
+                                stop, requested, completed);
+  end
+
+  // open the lanes alone
+  words = tracked_words;
+  set_gates(LANES);
+  samp_wait(100 + random_below(101));
+  if (!tracked_failed) begin
+    progress($sformatf("%s: LOCK_LEVEL opened the loop stopped after cycle %0d, %0d words since with its theta", name,
+                       stop, tracked_words - words));
+  end
+
+  // reopen the loop under traffic
+  // The lane phases stand still while the loop is stopped, and moving them again shows a small theta error.
+  if (!tracked_failed) begin
+    tracked_context = {tracked_context, ", then reopened under traffic"};
+  end
+  open_tracked_loop(LANES | LOOP, 1, requested, completed);
+  words = tracked_words;
+  samp_wait(100 + random_below(101));
+  if (!tracked_failed) begin
+    progress($sformatf("%s: loop reopened under traffic at cycle %0d, %0d words since", name, loop_first_edge,
+                       tracked_words - words));
+  end
+  stop_tracked_loop();
+endtask
+
+// sequence 2: load openings of a loop stopped with nothing in flight
+task automatic check_load_openings();
+  logic [47:0] omega;
+  int shift, requested, completed, words;
+  string name;
+  omega = opening_omega();
+  shift = random_below(8);
+  words = tracked_words;
+  name = $sformatf("sequence 2 (kp_shift %0d)", shift);
+  start_tracked_loop(gains_word(shift, -1, -1), omega, {name, ", loop running"});
+  samp_wait(200 + random_below(201));
+  progress($sformatf("sequence 2: kp_shift %0d, W %0d, %0d words through the running loop", shift, omega[47:24],
+                     tracked_words - words));
+
+  // drain the lanes, then stop the loop
+  tracked_context = {name, ", lanes closing"};
+  set_gates(LOOP);
+  close_tracked_loop(GATES_NONE, 0, {name, ", loop closing"});
+  tracked_context = {name, ", loop stopped"};
+  set_gates(LANES);
+  samp_wait(20);
+
+  // write LOCK_LEVEL four times
+  for (int write = 1; write <= 4; write++) begin
+    samp_wait(30 + random_below(31));
+    tracked_context = $sformatf("%s, LOCK_LEVEL write %0d", name, write);
+    write_in_window(LOCK_LEVEL, 32'd6000 + random_below(200), 1, requested, completed);
+    if (tracked_failed) begin
+      break;
+    end
+    progress($sformatf("sequence 2: LOCK_LEVEL write %0d in cycles %0d to %0d ran the loop on cycles %0d to %0d only",
+                       write, requested, completed, loop_first_edge, loop_last_edge));
+    tracked_context = $sformatf("%s, loop stopped after LOCK_LEVEL write %0d in cycles %0d to %0d", name, write,
+                                requested, completed);
+  end
+  samp_wait(30 + random_below(31));
+
+  // reopen the loop under traffic
+  if (!tracked_failed) begin
+    tracked_context = {name, ", loop reopened after four LOCK_LEVEL writes"};
+  end
+  open_tracked_loop(LANES | LOOP, 1, requested, completed);
+  words = tracked_words;
+  samp_wait(100 + random_below(101));
+  if (!tracked_failed) begin
+    progress($sformatf("sequence 2: loop reopened under traffic at cycle %0d, %0d words since", loop_first_edge,
+                       tracked_words - words));
+  end
+  stop_tracked_loop();
+endtask
+
+// loop region openings
+task automatic test_openings();
+  power_up();
+  check_full_opening();
+  check_stopped_load();
+  check_load_openings();
+
+  // A run with no mismatch must still have checked its words.
+  if (failures == 0) begin
+    check(tracked_words > 1000, $sformatf("only %0d words were checked against the loop clock", tracked_words));
+  end
+  progress($sformatf("%0d words checked against the loop clock's openings and stops", tracked_words));
+endtask
+
+// run the test
+initial begin
+  wait (test_started);
+  if (test_name == "openings") begin
+    test_openings();
+    finish_run();
+  end
+end
