@@ -93,8 +93,7 @@
       "+test=laser",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
-      "+test=laser +seed=2",
-      "+test=openings"
+      "+test=laser +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -912,10 +912,19 @@ task automatic test_openings();
   progress($sformatf("%0d words checked against the loop clock's openings and stops", tracked_words));
 endtask
 
-// run the test
+// run the test alone or after test gating
+// The gating run hands over to this process instead of calling test_openings, so that Verilator keeps one copy of the
+// task. The generator then restarts from the seed, so that the sequences draw what a run of test openings alone draws.
 initial begin
+  int start_state;
   wait (test_started);
-  if (test_name == "openings") begin
+  start_state = random_state;
+  if (test_name == "gating") begin
+    wait (gating_done);
+    random_state = start_state;
+    progress("gating checks done, loop openings next");
+  end
+  if (test_name == "openings" || test_name == "gating") begin
     test_openings();
     finish_run();
   end

@@ -128,6 +128,7 @@ module doppler_tracker_tb;
 
   // start the selected test
   bit test_started = 0;
+  bit gating_done = 0;
   initial begin
     #(0.01);
     build_sine_table();
@@ -186,7 +187,9 @@ module doppler_tracker_tb;
     wait (test_started);
     if (test_name == "gating") begin
       test_gating();
-      finish_run();
+
+      // hand over to test openings
+      gating_done = 1;
     end
   end
 
