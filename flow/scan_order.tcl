@@ -211,15 +211,16 @@ proc order_chain {piece summaries start_x start_y} {
   return $chain
 }
 
-# End each chain on a flop that is not a synchronizer's first stage
+# End each chain on a flop that is no synchronizer stage
+# A stage ahead of the last must feed the next stage alone, and scan_out would be a second load.
 proc safe_end {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     set name [string map {\\ ""} [[lindex $chain $index] getName]]
-    if {![string match {*/stage\[0\]*} $name]} {
+    if {![string match {*/stage\[*} $name]} {
       return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     }
   }
-  error "scan order: every flop of a chain is a synchronizer's first stage"
+  error "scan order: every flop of a chain is a synchronizer stage"
 }
 
 # Pair the clk_samp pieces with the clk_samp chain pins from west to east, by the pieces' mean x

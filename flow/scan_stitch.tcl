@@ -62,15 +62,16 @@ proc snake {members} {
   return [lmap pair [concat $west $east] {lindex $pair 0}]
 }
 
-# End each chain on a flop that is not a synchronizer's first stage
+# End each chain on a flop that is no synchronizer stage
+# A stage ahead of the last must feed the next stage alone, and scan_out would be a second load.
 proc safe_end {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     set name [string map {\\ ""} [[lindex $chain $index] getName]]
-    if {![string match {*/stage\[0\]*} $name]} {
+    if {![string match {*/stage\[*} $name]} {
       return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     }
   }
-  error "scan stitch: every flop of a chain is a synchronizer's first stage"
+  error "scan stitch: every flop of a chain is a synchronizer stage"
 }
 
 # Plan the chains: 16 on clk_samp, one on clk_reg and one on clk_tune

@@ -306,13 +306,13 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     if {[llength $roots] > 2 || [llength [lsort -unique $roots]] != [llength $roots]} {
       lappend crossing_chains $chain
     }
-    if {[string match {*/stage\[0\]*} $last]} {
+    if {[string match {*/stage\[*} $last]} {
       lappend bad_ends $last
     }
   }
 }
 verdict [expr {$chains == $target_chains}] scan_chains "$chains of $target_chains chains stitched from scan_in to scan_out"
-verdict [expr {[llength $bad_ends] == 0}] chain_ends "[llength $bad_ends] chains end on a synchronizer's first stage [lrange $bad_ends 0 2]"
+verdict [expr {[llength $bad_ends] == 0}] chain_ends "[llength $bad_ends] chains end on a synchronizer stage [lrange $bad_ends 0 2]"
 
 # Judge the chain order only once the clock tree exists, since the chains are reordered by leaf after it
 set tree_built 0
