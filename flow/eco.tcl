@@ -13,6 +13,9 @@ set eco_setup_target 3
 set eco_setup_margin 10
 set eco_hold_target 5
 set eco_hold_margin 10
+
+# Distance in um around each changed cell whose nets are routed again if a pin loses its access point
+set eco_access_reach 3
 source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -112,7 +115,51 @@ proc eco_round {} {
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
   global_connect
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+
+  # Route again with the wires around the changed cells taken off as well, if the router stops on a
+  # pin with no access point (DRT-1231). It names a pin of an untouched net beside a new cell, and only
+  # the nets whose wires were taken off get their pins' access points worked out again.
+  if {[catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach [expr {round($::eco_access_reach * $dbu)}]
+    set boxes {}
+    foreach name [dict keys $moved] {
+      set box [[$::block findInst $name] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    global_route -start_incremental
+    set cleared 0
+    foreach inst [$::block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: a pin had no access point; $cleared more nets within $::eco_access_reach um of the changed cells to route again"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_access.rpt
+    global_connect
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  }
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
