@@ -11,9 +11,9 @@ memory-based FFT finds it at the start of each pass, and offsets that grow
 towards ±1 GHz are handed to the local-oscillator laser in small steps.
 
 The block is the level ``doppler_tracker``, laid out flat in ASAP7 with nine
-SRAMs. With ``BUTTERFLIES`` = 1 it synthesizes to 63,406 standard cells (run
-``signoff_4ce847b``), against a first estimate of about 52,000. Section Sizes
-and margins gives the count by unit. The ports, the register map and the
+SRAMs. With ``BUTTERFLIES`` = 1 it synthesizes to 63,987 standard cells (run
+``full_955776b``), against a first estimate of about 52,000. Section Sizes
+and margins gives the count by unit of the netlist at RTL freeze (63,406). The ports, the register map and the
 order of requests that meet are given in the interface specification
 (*Doppler tracker interface*). This document gives the function, the
 timing, the clocking and the floorplan.
