@@ -329,18 +329,19 @@ inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. No flop has a reset pin, so assert all three resets
 after a test before the block is used again. ``scripts/scan_shift.sh``
 shifts a pattern through every chain of the final netlist under these
-conditions, and it passed in run ``release_6d1766c``.
+conditions, and it passed in run ``full_daadbc2``.
 
 The chains are cut and ordered after the clock tree is built
 (``flow/scan_order.tcl``). The 16 ``clk_samp`` chains take the regions laid
 end to end, so each stays in one region or crosses once into the next, and
 within a region each chain visits its clock leaves from the latest to the
-earliest, with every leaf's flops together. The lengths below are those of
-run ``release_6d1766c``, as the scan order stage printed them and the floorplan
+earliest, with every leaf's flops together, and no chain ends on a
+synchronizer stage. The lengths below are those of
+run ``full_955776b``, as the scan order stage printed them and the floorplan
 check traced them from each ``scan_in`` through SI and QN to its
 ``scan_out``.
 
-.. list-table:: Scan chains, run ``release_6d1766c``
+.. list-table:: Scan chains, run ``full_955776b``
    :header-rows: 1
 
    * - Chain
@@ -349,7 +350,7 @@ check traced them from each ``scan_in`` through SI and QN to its
      - Pins
    * - 0
      - ``clk_samp``
-     - 288
+     - 289
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1
      - ``clk_samp``
@@ -365,11 +366,11 @@ check traced them from each ``scan_in`` through SI and QN to its
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4
      - ``clk_samp``
-     - 289
+     - 288
      - ``scan_in[4]``, ``scan_out[4]``
    * - 5
      - ``clk_samp``
-     - 288
+     - 289
      - ``scan_in[5]``, ``scan_out[5]``
    * - 6
      - ``clk_samp``
@@ -401,31 +402,24 @@ check traced them from each ``scan_in`` through SI and QN to its
      - ``scan_in[12]``, ``scan_out[12]``
    * - 13
      - ``clk_samp``
-     - 289
+     - 288
      - ``scan_in[13]``, ``scan_out[13]``
    * - 14
      - ``clk_samp``
-     - 288
+     - 289
      - ``scan_in[14]``, ``scan_out[14]``
    * - 15
      - ``clk_samp``
-     - 288
+     - 289
      - ``scan_in[15]``, ``scan_out[15]``
    * - 16
      - ``clk_reg``
-     - 573
+     - 574
      - ``scan_in[16]``, ``scan_out[16]``
    * - 17
      - ``clk_tune``
      - 35
      - ``scan_in[17]``, ``scan_out[17]``
-
-Release 1.1 adds three scan flops and leaves every other chain as it was.
-``lost_pending`` and ``status_data[81]`` join chain 8 (290 flops) just ahead
-of ``close_seen`` on its clock leaf, and ``lock_lost`` joins chain 16 (574
-flops) ahead of ``addr_q[7]``, so chain 16 no longer returns the complement.
-``scripts/scan_shift.sh`` passed on all 18 chains of the 1.1 layout (run
-``eco_2c16aff``).
 
 Hand-off views
 --------------
@@ -435,14 +429,6 @@ parasitics into ``build/flow/views/``. It runs ``flow/views.tcl`` in one
 OpenROAD session for each corner. The LEF and the two Liberty models are
 also committed in ``views/`` as generated files, so you can read them
 without a build. Rerun ``make views`` rather than editing them.
-
-The 1.1 views are written by ``make eco_views`` from the ECO'd layout into
-``build/eco/src/build/eco/views/``, and the abstract and the two models are
-committed in ``views/1.1/``. The abstract equals that of 1.0, since the ECO
-changes no pin. Its clk_samp insertion delay, skew, trunk latency and worst
-clock-path transition are within 0.1 ps of those of 1.0 at SS, TT and FF
-(``make clock_report`` on run ``eco_2c16aff``), since the three new flops
-hang on existing leaves.
 
 .. list-table::
    :header-rows: 1

@@ -173,3 +173,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,765.6
+   * - `full_daadbc2 <full_955776b.rst>`_
+     - ``daadbc2`` flow, bench of ``946ceb1``
+     - release 1.2 RTL (1.1 flag folded, openings mended) from synthesis on the core fixed at RTL freeze, working build to GDS and views; sign-off with ``--record``: every check passes but ``crossings`` (chain 9 ends on a middle synchronizer stage)
+     - +21.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,802.9
