@@ -182,3 +182,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,802.9
+   * - `full_955776b <full_955776b.rst>`_
+     - ``955776b`` flow, ``546eb73`` timing ECO stage
+     - as ``full_daadbc2`` with no chain ending on a synchronizer stage; the timing ECO stage's route stopped on a pin with no access point (DRT-1231), and its retry with 4,287 more nets ended with 35 router violations; not taken to sign-off
+     - +5.9 (ECO stage, before repair)
+     - 0
+     - -3.1 (ECO stage, before repair)
+     - 0
+     - 35 (router's checker)
+     - not read

@@ -96,3 +96,24 @@ changed cells as well, and routes again (commit ``546eb73``). Run again from
 the routed database, it stopped at the same pin and went on::
 
    eco: a pin had no access point; 4287 more nets within 3 um of the changed cells to route again
+
+The second route did not converge. It stayed at 35 violations from its
+third iteration to its 60th, and the stage wrote the database with them::
+
+   [INFO DRT-0199]   Number of violations = 35.
+   eco: repaired and routed again; the final timing report reads the new extraction
+
+The report (``eco_drc.rpt``) lists 31 metal spacing and 4 short
+violations, on M1 and M2. Most pair a clock-tree net (``clknet_0_clk_tune``,
+``clknet_0_clk_reg``, ``clk_loop``, ``clk_split_*``) with ``VDD``, ``VSS`` or
+a signal net, at places across the die, not only within 3 um of the 21
+changed cells. The retry takes no clock net off, so these wires were changed
+by the route that stopped, whose partial result the second route could not
+clean. This layout was not taken to sign-off. The next attempt takes the
+nets around the changed cells off before the first route, so that the router
+works out their pins' access points from the start and does not stop; that
+form has not been run.
+
+What was not run on this layout: sign-off, the own scripts and the layout
+picture. The committed views and ``runs/layout.png`` are still those of the
+1.0 layout (run ``release_6d1766c``).
