@@ -2,8 +2,8 @@
 #
 # Repairs only where the extracted slack misses the stage's margins; otherwise the routed database
 # passes through unchanged. A round: read the extracted parasitics, repair slew and capacitance,
-# setup and hold, legalize only the new and resized cells, take the wires off every net whose pins
-# changed or moved, and route those nets again.
+# setup and hold, legalize only the new and resized cells, give every net whose pins changed or moved
+# new global routes, then take the wires off every net, keeping its guides, and route the block again.
 
 source flow/settings.tcl
 set timing_corners {SS FF}
@@ -13,9 +13,6 @@ set eco_setup_target 3
 set eco_setup_margin 10
 set eco_hold_target 5
 set eco_hold_margin 10
-
-# Distance in um around each changed cell whose nets are routed again if a pin loses its access point
-set eco_access_reach 3
 source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -116,50 +113,21 @@ proc eco_round {} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
   global_connect
 
-  # Route again with the wires around the changed cells taken off as well, if the router stops on a
-  # pin with no access point (DRT-1231). It names a pin of an untouched net beside a new cell, and only
-  # the nets whose wires were taken off get their pins' access points worked out again.
-  if {[catch {detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
+  # Take the wires off every other net as well, keeping its guides, and route the whole block in one
+  # call. An incremental route of the touched nets alone stopped in its third iteration on a pin with no
+  # access point (DRT-1231), on an untouched net 20 um from any changed cell and beside a clock-tree
+  # wire that the router had flagged against a rail (run full_955776b). A second route in the same
+  # session, with the nets within 3 um of the changed cells taken off, then kept 35 of those flags for
+  # 60 iterations. With no wire left, the route works from the guides as the detailed-route stage does.
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
-    set dbu [$::block getDbUnitsPerMicron]
-    set reach [expr {round($::eco_access_reach * $dbu)}]
-    set boxes {}
-    foreach name [dict keys $moved] {
-      set box [[$::block findInst $name] getBBox]
-      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    global_route -start_incremental
-    set cleared 0
-    foreach inst [$::block getInsts] {
-      set box [$inst getBBox]
-      set near 0
-      foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "eco: a pin had no access point; $cleared more nets within $::eco_access_reach um of the changed cells to route again"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_access.rpt
-    global_connect
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
   }
+  puts "eco: wires of $cleared more nets taken off, their guides kept; routing every net"
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
