@@ -213,14 +213,48 @@ proc order_chain {piece summaries start_x start_y} {
 
 # End each chain on a flop that is no synchronizer stage
 # A stage ahead of the last must feed the next stage alone, and scan_out would be a second load.
+# The chain is cut into runs of one clock leaf. The last run that holds a flop of another kind ends
+# the chain, with that flop last, so that every leaf stays one run: run full_513c366 moved the flop
+# alone behind the ungated region's synchronizer leaves, and chain 9 visited its leaf twice. Runs
+# of synchronizer stages that it passes keep their order; the step from the last of them into the
+# moved run is the one step from an earlier clock arrival to a later one, and hold repair sees it.
+proc is_sync_stage {inst} {
+  return [string match {*/stage\[*} [string map {\\ ""} [$inst getName]]]
+}
 proc safe_end {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set name [string map {\\ ""} [[lindex $chain $index] getName]]
-    if {![string match {*/stage\[*} $name]} {
-      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+  set runs {}
+  set run {}
+  set leaf ""
+  foreach inst $chain {
+    set inst_leaf [[$inst findITerm CLK] getNet]
+    if {[llength $run] && $inst_leaf ne $leaf} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $inst
+    set leaf $inst_leaf
+  }
+  lappend runs $run
+  for {set index [expr {[llength $runs] - 1}]} {$index >= 0} {incr index -1} {
+    set run [lindex $runs $index]
+    for {set member [expr {[llength $run] - 1}]} {$member >= 0} {incr member -1} {
+      if {![is_sync_stage [lindex $run $member]]} {
+        break
+      }
+    }
+    if {$member >= 0} {
+      break
     }
   }
-  error "scan order: every flop of a chain is a synchronizer stage"
+  if {$index < 0} {
+    error "scan order: every flop of a chain is a synchronizer stage"
+  }
+  set last_region [clock_region [[[lindex $chain end] findITerm CLK] getNet]]
+  if {[clock_region [[[lindex $run 0] findITerm CLK] getNet]] ne $last_region} {
+    error "scan order: a chain's last region, $last_region, holds only synchronizer stages"
+  }
+  set run [concat [lreplace $run $member $member] [list [lindex $run $member]]]
+  return [concat {*}[lreplace $runs $index $index] $run]
 }
 
 # Pair the clk_samp pieces with the clk_samp chain pins from west to east, by the pieces' mean x
