@@ -191,3 +191,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 35 (router's checker)
      - not read
+   * - `full_513c366 <full_513c366.rst>`_
+     - ``513c366`` flow (stages up to detailed route from ``full_955776b``)
+     - the timing ECO stage routes every net again from its guides: 21 cells, router 0 violations; GDS and views; sign-off with ``--record``: SIGNOFF PASS (29 checks); the floorplan check fails ``chain_leaves`` (chain 9 visits a leaf twice)
+     - +19.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,802.3

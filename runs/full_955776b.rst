@@ -107,12 +107,10 @@ The report (``eco_drc.rpt``) lists 31 metal spacing and 4 short
 violations, on M1 and M2. Most pair a clock-tree net (``clknet_0_clk_tune``,
 ``clknet_0_clk_reg``, ``clk_loop``, ``clk_split_*``) with ``VDD``, ``VSS`` or
 a signal net, at places across the die, not only within 3 um of the 21
-changed cells. The retry takes no clock net off, so these wires were changed
-by the route that stopped, whose partial result the second route could not
-clean. This layout was not taken to sign-off. The next attempt takes the
-nets around the changed cells off before the first route, so that the router
-works out their pins' access points from the start and does not stop; that
-form has not been run.
+changed cells. The first route had shown the same count on the same layers
+after its second iteration, before it stopped, and the pin that stopped it
+lies about 25 um from the nearest changed cell. This layout was not taken to
+sign-off. Run ``full_513c366`` takes every wire off before the route.
 
 What was not run on this layout: sign-off, the own scripts and the layout
 picture. The committed views and ``runs/layout.png`` are still those of the
