@@ -5,7 +5,7 @@ Doppler tracker integration notes
 sample stream between the timing-recovery block on its west edge and the
 equalizer on its east edge. The control processor reaches its registers, and
 the laser tuning controller takes its offsets, on the north edge. Its outline
-is 172.53 x 124.47 um (run ``release_6d1766c``). The function is given in the
+is 172.53 x 124.47 um (run ``full_0284e99``). The function is given in the
 *Doppler tracker specification* and the ports and registers in the *Doppler
 tracker interface*.
 
@@ -25,7 +25,7 @@ M5. The floorplan script places each group within the region given below,
 and the placer chooses the exact positions, which can move between runs.
 Positions are measured from the south-west corner of the outline.
 
-.. list-table:: Pin groups, with their positions in run ``release_6d1766c``
+.. list-table:: Pin groups, with their positions in run ``full_0284e99``
    :header-rows: 1
 
    * - Pins
@@ -80,20 +80,20 @@ there from the power grid. A chip grid that is coarser than this, or that
 misses some crossings, gives a larger drop inside the block than the figures
 below.
 
-.. list-table:: Static IR drop, run ``release_6d1766c``, TT, 0.7 V
+.. list-table:: Static IR drop, run ``full_0284e99``, TT, 0.7 V
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Share of the 3% limit
    * - ``VDD``
-     - 4.6 mV (0.65%)
-     - 22%
+     - 5.1 mV (0.73%)
+     - 24%
    * - ``VSS``
      - 5.6 mV (0.80%)
      - 27%
 
-The drop was computed at the power of the sustained workload, 52.6 mW in
+The drop was computed at the power of the sustained workload, 52.7 mW in
 all, with 3 mW added to each 128x64 SRAM and 1.5 mW to the 256x32 as the
 specification asks. The SRAM powers are estimates, since the SRAMs have
 typical views only. The specification's IR limit of 3% per rail covers the
@@ -114,7 +114,7 @@ The budgets themselves are derived in the *Doppler tracker specification*,
 section Sizes and margins. For ``clk_samp`` this means the timing-recovery
 block, this block and the equalizer.
 
-.. list-table:: Insertion delay from each clock pin, run ``release_6d1766c`` (ps)
+.. list-table:: Insertion delay from each clock pin, run ``full_0284e99`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -124,49 +124,49 @@ block, this block and the equalizer.
      - Mean arrival
    * - ``clk_samp``
      - SS
-     - 226.7
-     - 277.1
-     - 225.2
+     - 233.2
+     - 297.7
+     - 231.3
    * - ``clk_samp``
      - TT
-     - 173.3
-     - 214.0
-     - 174.0
+     - 179.8
+     - 232.0
+     - 179.2
    * - ``clk_samp``
      - FF
-     - 143.7
-     - 179.0
-     - 145.8
+     - 150.2
+     - 195.4
+     - 150.5
    * - ``clk_reg``
      - SS
-     - 115.5
-     - 122.8
-     - 108.8
+     - 116.9
+     - 127.2
+     - 111.1
    * - ``clk_reg``
      - TT
-     - 84.1
-     - 91.3
-     - 80.2
+     - 85.1
+     - 94.6
+     - 81.9
    * - ``clk_reg``
      - FF
-     - 67.0
-     - 74.2
-     - 64.8
+     - 67.8
+     - 77.4
+     - 66.2
    * - ``clk_tune``
      - SS
-     - 60.8
-     - 64.4
-     - 57.3
+     - 56.4
+     - 59.6
+     - 52.9
    * - ``clk_tune``
      - TT
+     - 41.5
      - 44.6
-     - 47.8
-     - 42.5
+     - 39.5
    * - ``clk_tune``
      - FF
-     - 35.9
-     - 39.1
-     - 34.6
+     - 33.4
+     - 36.6
+     - 32.3
 
 The earliest and latest sinks are late arrivals read by ``make
 clock_report`` on the extracted layout, with the 5% late derate and the
@@ -329,19 +329,23 @@ inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. No flop has a reset pin, so assert all three resets
 after a test before the block is used again. ``scripts/scan_shift.sh``
 shifts a pattern through every chain of the final netlist under these
-conditions, and it passed in run ``full_daadbc2``.
+conditions, and it passed in run ``full_0284e99``.
 
 The chains are cut and ordered after the clock tree is built
 (``flow/scan_order.tcl``). The 16 ``clk_samp`` chains take the regions laid
-end to end, so each stays in one region or crosses once into the next, and
-within a region each chain visits its clock leaves from the latest to the
-earliest, with every leaf's flops together, and no chain ends on a
-synchronizer stage. The lengths below are those of
-run ``full_955776b``, as the scan order stage printed them and the floorplan
+end to end, so each stays in one region or crosses once into the next.
+Within a region each chain visits its clock leaves from the latest to the
+earliest, with every leaf's flops together. No chain ends on a synchronizer
+stage. Where the last leaves of a chain hold only synchronizer stages, the
+chain's flops on the last leaf that holds another flop are moved to the end
+of the chain, with that flop last, so the chain still visits each leaf once.
+The step into the moved leaf goes from an earlier clock arrival to a later
+one, and hold repair covers it. The lengths below are those of run
+``full_0284e99``, as the scan order stage printed them and the floorplan
 check traced them from each ``scan_in`` through SI and QN to its
 ``scan_out``.
 
-.. list-table:: Scan chains, run ``full_955776b``
+.. list-table:: Scan chains, run ``full_0284e99``
    :header-rows: 1
 
    * - Chain
@@ -477,7 +481,7 @@ Each Liberty model is written in a session of its own, because one session
 holds one corner. The constraints for the models leave out the input
 driver, since the model would otherwise count it in every input arc. For
 the same reason the models' insertion delays read lower than the clock
-table above (``clk_samp`` 188 to 258 ps at SS in run ``release_6d1766c``),
+table above (``clk_samp`` 196 to 278 ps at SS in run ``full_0284e99``),
 whose figures include that driver. Every arc that passes through an SRAM is
 an estimate, because the SRAMs have typical views only and are timed at SS
 and FF from those views with the extra derate.
@@ -503,13 +507,18 @@ same corner and under the same constraints, and each port group is compared
 (input setup and hold, clock to output).
 
 The tolerance at the inputs is 5% of the flat block's delay behind each
-figure (clock insertion and data path) plus 3 ps. OpenSTA applies the
-constraints' 5% on-chip-variation derate to a model's delay arcs but not to
-its setup and hold arcs, and with the derates taken out the model's input
-figures equal the flat ones within 0.01 ps. The tolerance at the outputs is
-3 ps, for table interpolation alone, because clock-to-output arcs are
-derated like the flat cells. No boundary path passes through an SRAM.
-.. list-table:: Largest model-minus-flat difference of a port in each group, run ``release_6d1766c`` (ps, tolerance in brackets)
+figure (clock insertion and data path) plus 3 ps. The 5% covers the
+constraints' on-chip-variation derate, which OpenSTA applies to a model's
+delay arcs but not to its setup and hold arcs. The check does not time the
+views with the derates taken out. The tolerance at the outputs is 3 ps, for
+table interpolation alone, because clock-to-output arcs are derated like the
+flat cells. No boundary path passes through an SRAM.
+
+For each group and figure, the check prints the port whose difference comes
+closest to its own tolerance. That port need not have the largest
+difference of its group.
+
+.. list-table:: Model-minus-flat difference at the port closest to its tolerance, run ``full_0284e99`` (ps, tolerance in brackets)
    :header-rows: 1
 
    * - Group
@@ -518,16 +527,16 @@ derated like the flat cells. No boundary path passes through an SRAM.
      - FF
    * - ``in_*``
      - input setup, hold required
-     - +13.4 (16.1), -21.3 (24.4)
-     - +9.4 (12.1), -12.4 (15.5)
+     - +14.7 (17.4), -21.4 (24.4)
+     - +9.8 (12.5), -12.3 (15.4)
    * - ``reg_*`` inputs
      - input setup, hold required
-     - +8.2 (11.3), -9.9 (12.8)
-     - +4.8 (7.8), -5.4 (8.4)
+     - +8.2 (11.2), -10.0 (12.9)
+     - +4.7 (7.7), -5.4 (8.4)
    * - ``scan_in``
      - input setup, hold required
-     - +14.1 (16.7), -5.5 (8.4)
-     - +9.4 (12.2), -3.6 (6.6)
+     - +14.8 (17.4), -5.2 (8.1)
+     - +9.6 (12.4), -3.6 (6.5)
    * - ``out_*``, ``reg_*`` outputs, ``laser_*``, ``scan_out``
      - clock to output
      - 0.0 (3.0)
@@ -540,12 +549,13 @@ must fail on both.
 When you time the chip with the models, note three things:
 
 * The models have a late clock-to-output arc only, so the earliest output
-  change is later in the model than in the block, by up to 21.2 ps at SS and
-  11.1 ps at FF in run ``release_6d1766c``. Take hold at the receiving block
+  change is later in the model than in the block, by up to 21.5 ps at SS and
+  11.0 ps at FF in run ``full_0284e99``. Take hold at the receiving block
   from the flat figures, or subtract that much.
 * Setup and hold at the inputs carry no on-chip-variation derate in the
-  model, so they are optimistic by up to 5% of the block's internal delay
-  (21.3 ps at SS in the same run). Apply a check derate or that margin at the chip.
+  model, so they are optimistic by up to 5% of the block's internal delay.
+  The largest difference in the table above is 21.4 ps, at SS. Apply a check
+  derate or that margin at the chip.
 * The models contain no registers, so ``at_mean_arrival`` in the constraints
   finds none, and port delays then count from the clock pin. Compare
   required and arrival times, not slacks, between the model and the block.

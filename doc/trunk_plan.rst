@@ -37,11 +37,11 @@ above the gates.
    * - search
      - ``u_gate_search/u_icg``
      - ``clk_search``
-     - 2,247 flops, 17 SRAM clock pins
+     - 2,197 flops, 17 SRAM clock pins
    * - loop
      - ``u_gate_loop/u_icg``
      - ``clk_loop``
-     - 565 flops
+     - 567 flops
    * - ungated
      - tap ``clk_ungated_tap*``
      - ``clk_ungated*``
@@ -97,12 +97,14 @@ small overshoot is not chased.
 Measured latencies
 ------------------
 
-The figures below are from the routed layout of run ``release_6d1766c``
-(``make signoff`` on a clean checkout of commit ``6d1766c``), read by
-``make clock_report`` and ``make path_reports`` with the parasitics that
-``flow/extract.tcl`` extracted from the routed wires, in the functional
-mode. Shift mode gives the same latencies, since the gates are open in both.
-Latencies are late arrivals from the clk_samp pin, the port driver counted.
+The figures below are from the routed layout of run ``full_0284e99``, which
+passed sign-off. That run is the flow of commit ``0284e99``, run again from
+the scan order stage on the databases of the stages before it. The figures
+were read by ``make clock_report`` and ``make path_reports`` with the
+parasitics that ``flow/extract.tcl`` extracted from the routed wires, in the
+functional mode. Shift mode gives the same latencies, since the gates are
+open in both. Latencies are late arrivals from the clk_samp pin, the port
+driver counted.
 
 .. list-table:: Each root's clock input and gated output (ps)
    :header-rows: 1
@@ -112,21 +114,21 @@ Latencies are late arrivals from the clk_samp pin, the port driver counted.
      - TT input, output
      - FF input, output
    * - ``u_gate_lanes``
-     - 77.4, 96.7
-     - 61.6, 75.6
-     - 53.0, 63.9
+     - 80.3, 99.5
+     - 64.2, 78.2
+     - 55.5, 66.5
    * - ``u_gate_search``
-     - 77.4, 97.3
-     - 61.6, 75.9
-     - 53.0, 64.1
+     - 80.3, 100.3
+     - 64.2, 78.6
+     - 55.5, 66.7
    * - ``u_gate_loop``
-     - 77.5, 100.0
-     - 61.6, 77.1
-     - 53.1, 64.6
-   * - ungated tap ``clk_ungated_tap6297``
-     - 137.7, 156.1
-     - 106.1, 120.1
-     - 88.2, 100.0
+     - 80.3, 102.6
+     - 64.2, 79.6
+     - 55.6, 67.1
+   * - ungated tap ``clk_ungated_tap6757``
+     - 142.1, 160.6
+     - 110.1, 124.1
+     - 92.0, 103.8
 
 The tap's input is later than the gates' because the balancing buffers of
 the ungated leaf stand ahead of it.
@@ -145,19 +147,19 @@ closest of the gating scheme, and it holds with about half a period to spare.
      - Slack
    * - ``u_gate_lanes``
      - ``enable[0]``
-     - 243.5
-     - 425.9
-     - 526.6
+     - 244.0
+     - 457.1
+     - 497.8
    * - ``u_gate_search``
      - ``enable[1]``
-     - 246.3
-     - 413.1
-     - 541.3
+     - 250.3
+     - 422.8
+     - 535.6
    * - ``u_gate_loop``
      - ``enable[2]``
-     - 243.2
-     - 454.0
-     - 498.1
+     - 246.4
+     - 472.3
+     - 482.5
 
 .. list-table:: Latency by region at SS (FF in brackets), in ps
    :header-rows: 1
@@ -169,24 +171,24 @@ closest of the gating scheme, and it holds with about half a period to spare.
      - Maximum
    * - lanes
      - 1,799
-     - 226.7 (143.7)
-     - 243.8 (157.5)
-     - 264.2 (177.2)
+     - 240.4 (155.2)
+     - 251.4 (162.9)
+     - 284.6 (186.8)
    * - search
      - 2,214
-     - 237.5 (151.4)
-     - 247.6 (158.9)
-     - 277.1 (179.0)
+     - 243.3 (155.1)
+     - 253.2 (163.4)
+     - 297.7 (195.4)
    * - loop
-     - 565
-     - 234.4 (149.5)
-     - 238.1 (153.2)
-     - 241.9 (156.5)
+     - 567
+     - 237.3 (152.2)
+     - 244.1 (157.7)
+     - 251.9 (164.2)
    * - ungated
      - 49
-     - 231.7 (148.0)
-     - 241.3 (156.3)
-     - 246.9 (162.5)
+     - 233.2 (150.2)
+     - 244.7 (158.9)
+     - 250.3 (164.6)
 
 .. list-table:: Against the limits
    :header-rows: 1
@@ -196,25 +198,25 @@ closest of the gating scheme, and it holds with about half a period to spare.
      - Measured
    * - trunk, pin to gate, SS
      - 100 ps
-     - 77.5 ps
-   * - insertion delay, SS (at ``u_search/u_banks/u_bank3/u_macro/wclk``)
+     - 80.3 ps
+   * - insertion delay, SS (at ``u_search/u_banks/u_bank2/u_macro/wclk``)
      - 350 ps
-     - 277.1 ps
+     - 297.7 ps
    * - skew across the regions and the ungated leaf, SS
      - 80 ps
-     - 50.4 ps (40.7 ps at TT, 35.4 ps at FF)
+     - 64.4 ps (52.2 ps at TT, 45.2 ps at FF)
    * - transition at every clock-path pin, SS / TT / FF
      - 100 ps
-     - 81.5 / 77.6 / 78.8 ps, at ``clk_split_buffer_306328/A``
+     - 59.2 / 54.8 / 55.3 ps, at ``clkbuf_leaf_7_clk_reg/A`` at SS and
+       ``clk_split_buffer_596817/A`` at TT and FF
    * - clock-pin slew, TT
      - 60 ps
-     - no flop or SRAM clock pin over the limit (the sign-off clocks check
-       passes on the same layout)
+     - 37.7 ps at the flop clock pins (sign-off clocks check, same layout).
+       The SRAM clock pins are within the 54.8 ps worst transition above.
 
 Before the split levels, run ``signoff_4ce847b`` read 147.2 ps at SS at the
-input of a lanes leaf that the tree step had moved up a level, 56.3 ps of
-skew and 282.0 ps of insertion delay. The latest sink is now an SRAM write
-clock, 29.5 ps behind its region's mean. The ungated leaf's clock pins are
+input of a lanes leaf that the tree step had moved up a level. The latest
+sink is now an SRAM write clock, 44.5 ps behind its region's mean. The ungated leaf's clock pins are
 split into slew-buffer groups by location (within 20 um of each other),
 because a buffer at the centre of pins 110 um apart leaves the far one at
 the end of a long wire.

@@ -200,3 +200,12 @@ otherwise. The last run's figures are sign-off's, with TNS over the failing endp
      - 0
      - 0
      - 8,802.3
+   * - `full_0284e99 <full_513c366.rst>`_
+     - ``0284e99`` flow (from the scan order stage; earlier stages from ``full_daadbc2`` and ``full_955776b``)
+     - every chain visits each clock leaf once; GDS and views; sign-off with ``--record`` and then ``--release``: SIGNOFF PASS (30 checks); every own script passes; release 1.2
+     - +17.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 8,802.4

@@ -16,17 +16,14 @@ root gates, and two modes (functional and scan shift).
 
 Release 1.2 is the current design. Its RTL holds the sticky loss-of-lock
 flag of release 1.1 and the mend of two faults at the loop's openings, and it
-is laid out by a new run from synthesis. **It is not signed off yet.** Run
-`full_daadbc2` (`make final views NUM_CORES=8` in the working build) built
-the 1.2 RTL to GDS and views, and `signoff run signoff/doppler_tracker.toml
---record` on it passed 28 checks and failed one, `crossings`: a scan chain
-ended on the middle stage of a reset synchronizer. The flow was mended and
-run again as `full_955776b`, but its timing ECO stage ended with 35 router
-violations, so that layout was not taken to sign-off (`runs/full_955776b.rst`).
-The figures below are those of
-`full_daadbc2` unless a row names another run, and the table of runs is in
-`runs/`. Releases 1.0 and 1.1 (section Earlier releases) are the last
-signed-off layouts, and both have the two faults that 1.2 mends.
+is laid out from synthesis by the current flow. Run `full_0284e99` (`make
+final views NUM_CORES=8` in the working build) finished the layout from the
+scan order stage on, over the earlier stages of runs `full_daadbc2` and
+`full_955776b`. `signoff run signoff/doppler_tracker.toml` gave SIGNOFF
+PASS on that layout with `--record` and then with `--release`
+(30 checks passed), and every own script passed on it. The committed views
+and the layout picture are that run's, and every figure below is from it
+unless a row names another run. The table of runs is in `runs/`.
 
 ## Release 1.2
 
@@ -51,48 +48,53 @@ terms on). Each fails on the RTL before the mend (commit `e9a6166`) and
 passes on the mended RTL, at seeds 1 to 300 for `+test=openings` alone.
 
 The 1.1 patch is folded into the RTL and bench, so the layout is built from
-synthesis and no ECO is needed. The core keeps its size from RTL freeze
-(168.21 x 120.15 um), since the larger netlist would otherwise have grown
-the outline past the specification's 21,480 um². Scan chains now end on no
-synchronizer stage: run `full_daadbc2` had ended chain 9 on the middle stage
-of the `rst_samp_n` synchronizer, and sign-off's crossings check failed it.
+synthesis and no functional ECO is needed. Three flow changes came with it:
+
+- The core keeps its size from RTL freeze (168.21 x 120.15 um), since the
+  larger netlist would otherwise have grown the outline past the
+  specification's 21,480 um².
+- No scan chain ends on any synchronizer stage, and the scan order stage
+  ends a chain with a whole clock-leaf run, so that each chain still visits
+  every leaf once.
+- The timing ECO stage, after its repair, takes the wires off every net and
+  routes the block again from the guides. An incremental route of the
+  changed nets alone had stopped on a pin with no access point (DRT-1231).
+
 The ECO stages, patch and sign-off configuration that built release 1.1 on
 the routed 1.0 database stay in `eco/`, outside the build and CI. They run
 with the Makefile of commit `285be6c` (`make eco_final eco_views eco_signoff`
 there).
 
-| Figure | 1.1 (`release_285be6c`) | 1.2 (`full_daadbc2`) |
+| Figure | 1.1 (`release_285be6c`) | 1.2 (`full_0284e99`) |
 |---|---|---|
-| Synthesized cells, placed cells, registers | 63,603, 65,512, 5,221 | 63,987, 65,982, 5,221 |
-| Standard-cell area, utilization at floorplan | 8,765.6 um², 53.07% | 8,802.9 um², 53.34% |
-| Setup slack, func, SS / TT / FF | +24.9 / +274.3 / +407.3 ps | +21.3 / +275.5 / +414.2 ps |
-| Setup slack, shift, SS | +5,416 ps | +5,415 ps |
-| Hold slack, SS / TT / FF (both modes) | +17.3 / +17.6 / +8.4 ps | +17.2 / +16.5 / +10.1 ps |
+| Synthesized cells, placed cells, registers | 63,603, 65,512, 5,221 | 63,987, 65,981, 5,221 |
+| Standard-cell area, utilization at floorplan | 8,765.6 um², 53.07% | 8,802.4 um², 53.34% |
+| Setup slack, func, SS / TT / FF (worst endpoint) | +24.9 / +274.3 / +407.3 ps | +17.7 / +273.2 / +367.1 ps |
+| Setup slack, shift, SS (worst endpoint) | +5,416 ps | +5,383 ps |
+| Hold slack, SS / TT / FF (both modes) | +17.3 / +17.6 / +8.4 ps | +18.2 / +15.5 / +9.2 ps |
 | Workload power | 52.59 mW | 52.72 mW |
-| clk_samp insertion delay, skew, trunk (SS, `make clock_report`) | 277.1 ps, 50.4 ps, 77.5 ps | 294.9 ps, 62.4 ps, 78.4 ps |
-| Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps | 58.6 / 54.5 / 55.0 ps |
-| Hold buffers (shift paths only, functional) | 733 (17, 716) | 757 (21, 736) |
+| clk_samp insertion delay, skew, trunk (SS, `make clock_report`) | 277.1 ps, 50.4 ps, 77.5 ps | 297.7 ps, 64.4 ps, 80.3 ps |
+| Worst clock-path transition, SS / TT / FF | 81.5 / 77.6 / 78.8 ps | 59.2 / 54.8 / 55.3 ps |
+| Hold buffers (shift paths only, functional) | 733 (17, 716) | 758 (24, 734) |
 | Static IR drop, DRC, LVS | 0.80%, 0, clean | 0.80%, 0, clean |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF FAIL, `crossings` (28 checks passed) |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release` |
 
 Known weaknesses of release 1.2:
 
-- No 1.2 layout is signed off. In run `full_955776b` the timing ECO
-  stage's route stopped on a pin with no access point (DRT-1231) after 20
-  hold buffers went in, and the retry that `546eb73` added (every signal net
-  within 3 um of the changed cells routed again) ended with 35 spacing and
-  short violations, mostly between clock-tree nets and the rails across the
-  die. Taking those nets off before the first route is the next attempt and
-  has not been run. `make signoff` on a clean clone has not been run on 1.2.
-- The committed views (`views/`) and the layout picture are those of the 1.0
-  layout (run `release_6d1766c`). The views of run `full_daadbc2` were copied
-  into `views/` for that run's sign-off and taken out again, since its
-  layout failed sign-off.
-- The integration notes' figures for pins, IR drop, insertion delay by
-  clock pin, the view check and port hold, and the trunk plan's figures,
-  are those of the 1.0 layout (run `release_6d1766c`, named in each table)
-  and have not been measured again on 1.2. The scan chain table is that of
-  `full_955776b`.
+- `make signoff` on a clean clone has not been run for 1.2. The layout was
+  built in the working build at a fixed thread count (eight), each stage by
+  the last run that changed its inputs: synthesis to global placement by
+  run `full_daadbc2`, scan stitch to clock tree by `full_955776b`, and the
+  scan order stage onward by `full_0284e99` (`runs/full_955776b.rst`,
+  `runs/full_513c366.rst`). The stage stamps hash each stage's scripts, so
+  their content equals the commit's.
+- The timing ECO stage routes every net again (51 min at eight threads in
+  run `full_0284e99`), since an incremental route of the changed nets had
+  stopped on DRT-1231.
+- Chain 9 ends with the clock-leaf run of its last flop other than a
+  synchronizer stage, placed after the ungated region's synchronizer
+  leaves. That one link goes from an earlier clock arrival to a later one,
+  and is timed and repaired for hold like any other shift path.
 - Two control mutants survive (18 of 20 caught, the bar is 14). The search
   window's load strobe held at 1 (`peak_picker.v`, line 30) changes only
   when a `SEARCH_WINDOW` write takes effect during a search, which the
@@ -117,7 +119,7 @@ Known weaknesses of release 1.2:
   and hold arcs carry no on-chip-variation derate (integration notes,
   section View check). The SRAMs have typical views only, so every figure
   through them, inside the block, is an estimate with a 10% derate.
-- Functional hold still takes 736 (run `full_daadbc2`) buffers, mostly on
+- Functional hold still takes 734 buffers, mostly on
   register-to-register paths with no logic (the lanes' sample delay lines
   and the port registers) that cross between leaves.
 - The flow's stage stamps are rewritten by each `make` in the build folder,
@@ -142,44 +144,44 @@ mends. Their hand-off views are committed at those commits.
 
 ## Targets and results
 
-Every figure below is from run `full_daadbc2` (flow of `daadbc2` in the
+Every figure below is from run `full_0284e99` (flow of `0284e99` in the
 working build, bench of `946ceb1`) unless the row names another run. Clock
 figures are at SS unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Both modes signed off at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: `crossings` only (chain 9 ended on a middle synchronizer stage); the flow is mended and its next layout is not yet signed off | full_daadbc2 |
-| Setup slack, func, SS / TT / FF | ≥ 0 | +21.3 ps / +275.5 ps / +414.2 ps | full_daadbc2 |
-| Setup slack, shift, SS | ≥ 0 | +5,415 ps | full_daadbc2 |
-| Hold slack, worst of both modes and corners | ≥ 0 | +10.1 ps (FF) | full_daadbc2 |
-| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in both SDCs; `sdc` check passes | full_daadbc2 |
-| Samples: input delay, output delay | 400 ps, 450 ps | in the SDC from the mean clock arrival; port skew 31.5 ps | full_daadbc2 |
-| Laser offset output delay | 4.4 ns | in the SDC; `slack` passes | full_daadbc2 |
-| Register port input and output delay | 2.0 ns | in the SDC; `slack` passes | full_daadbc2 |
-| clk_samp insertion delay, every flop and SRAM clock pin | ≤ 350 ps | 294.9 ps (`make clock_report`); mean 229.6 ps in sign-off | full_daadbc2 |
-| clk_samp skew across all regions | ≤ 80 ps | 62.4 ps (`make clock_report`); 45.9 ps in sign-off | full_daadbc2 |
-| Trunk ahead of each root gate | ≤ 100 ps | 78.4 ps (`make clock_report`) | full_daadbc2 |
-| Transition on every clock-path pin, every corner and mode (specification) | ≤ 100 ps | 58.6 / 54.5 / 55.0 ps at SS / TT / FF (`make clock_report`) | full_daadbc2 |
-| Clock-pin slew at TT (kit) | ≤ 60 ps | 32.6 ps (sign-off) | full_daadbc2 |
-| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | full_daadbc2 |
-| Loop delay, NCO register back to itself | ≤ 10 cycles | 9 | full_daadbc2 (bench) |
-| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | full_daadbc2 (bench) |
-| Throughput | one word a cycle | 1.000 word per cycle | full_daadbc2 (bench) |
-| SLVT share | ≤ 28% of cells | 0.92% (of 64,169, final layout) | full_daadbc2 (`make final_shares`) |
-| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,563 of 4,612, final layout) | full_daadbc2 (`make final_shares`) |
-| Link-down standard-cell power | ≤ 15% of full load | 3.6% (0.937 of 26.185 mW) on the 1.1 layout; not measured on 1.2 | release_285be6c (`scripts/power_ratio.sh`) |
-| Static IR drop per rail | ≤ 3% | 0.80% (VSS, 5.6 mV); VDD 0.70% | full_daadbc2 |
-| Floorplan: utilization at floorplan, aspect | 53%, 1.4:1 | 53.34%, 1.400:1 (core 168.21 x 120.15 um, fixed at RTL freeze) | full_daadbc2 (`make check`) |
-| Outline (locked goal) | ≤ 21,480 um² | 21,474.8 um² (172.53 x 124.47 um) | full_daadbc2 |
-| Signal routing layers | M1 to M7 | M2 to M7; `routing` passes | full_daadbc2 |
-| Scan chains | 18, none ending on a synchronizer's first stage | 18, each on its clock leaves in order with at most one region crossing; `scripts/scan_shift.sh` passes; chain 9 ended on a middle synchronizer stage, which the flow of `955776b` no longer allows | full_daadbc2 |
-| Synthesized size | specification: 63,987 (first estimate 52,000); sign-off bar 1.5 x the locked 104,000 | 63,987 (58,814 logic) | full_daadbc2 |
-| DRC, LVS, router violations | none | 0, clean, 0 | full_daadbc2 |
-| Power on the workload | | 52.7 mW (34.3 mW in the SRAMs, 1.2 mW leakage) | full_daadbc2 |
+| Both modes signed off at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, with `--record` and with `--release` | full_0284e99 |
+| Setup slack, func, SS / TT / FF | ≥ 0 | +17.7 ps / +273.2 ps / +405.7 ps at registers and inputs; +203.1 ps / +307.3 ps / +367.1 ps at outputs | full_0284e99 |
+| Setup slack, shift, SS | ≥ 0 | +5,413 ps at registers and inputs; +5,383 ps at outputs | full_0284e99 |
+| Hold slack, worst of both modes and corners | ≥ 0 | +9.2 ps (FF) | full_0284e99 |
+| Uncertainty: clk_samp setup, others, hold | 30 ps, 3%, 10 ps | in both SDCs; `sdc` check passes | full_0284e99 |
+| Samples: input delay, output delay | 400 ps, 450 ps | in the SDC from the mean clock arrival; port skew 31.6 ps | full_0284e99 |
+| Laser offset output delay | 4.4 ns | in the SDC; `slack` passes | full_0284e99 |
+| Register port input and output delay | 2.0 ns | in the SDC; `slack` passes | full_0284e99 |
+| clk_samp insertion delay, every flop and SRAM clock pin | ≤ 350 ps | 297.7 ps (`make clock_report`); mean 231.3 ps in sign-off | full_0284e99 |
+| clk_samp skew across all regions | ≤ 80 ps | 64.4 ps (`make clock_report`); 47.1 ps in sign-off | full_0284e99 |
+| Trunk ahead of each root gate | ≤ 100 ps | 80.3 ps (`make clock_report`) | full_0284e99 |
+| Transition on every clock-path pin, every corner and mode (specification) | ≤ 100 ps | 59.2 / 54.8 / 55.3 ps at SS / TT / FF (`make clock_report`) | full_0284e99 |
+| Clock-pin slew at TT (kit) | ≤ 60 ps | 37.7 ps (sign-off) | full_0284e99 |
+| Data slew, Liberty limit | ≤ 320 ps | no pin over; `electrical` passes | full_0284e99 |
+| Loop delay, NCO register back to itself | ≤ 10 cycles | 9 | full_0284e99 (bench) |
+| Search time, one butterfly | ≤ 6,000 cycles | 5,646 | full_0284e99 (bench) |
+| Throughput | one word a cycle | 1.000 word per cycle | full_0284e99 (bench) |
+| SLVT share | ≤ 28% of cells | 0.88% (of 64,168, final layout) | full_0284e99 (`make final_shares`) |
+| Gated share of clk_samp flops | ≥ 95% | 98.94% (4,563 of 4,612, final layout) | full_0284e99 (`make final_shares`) |
+| Link-down standard-cell power | ≤ 15% of full load | 3.5% (0.932 of 26.366 mW) | full_0284e99 (`scripts/power_ratio.sh`) |
+| Static IR drop per rail | ≤ 3% | 0.80% (VSS, 5.6 mV); VDD 0.73% | full_0284e99 |
+| Floorplan: utilization at floorplan, aspect | 53%, 1.4:1 | 53.34%, 1.400:1 (core 168.21 x 120.15 um, fixed at RTL freeze) | full_0284e99 (`make check`) |
+| Outline (locked goal) | ≤ 21,480 um² | 21,474.8 um² (172.53 x 124.47 um) | full_0284e99 |
+| Signal routing layers | M1 to M7 | M2 to M7; `routing` passes | full_0284e99 |
+| Scan chains | 18, none ending on a synchronizer's first stage | 18, none ending on any synchronizer stage, each visiting its clock leaves once with at most one region crossing (`make check`); `scripts/scan_shift.sh` passes | full_0284e99 |
+| Synthesized size | specification: 63,987 (first estimate 52,000); sign-off bar 1.5 x the locked 104,000 | 63,987 (58,814 logic) | full_0284e99 |
+| DRC, LVS, router violations | none | 0, clean, 0 | full_0284e99 |
+| Power on the workload | | 52.7 mW (34.3 mW in the SRAMs, 1.2 mW leakage) | full_0284e99 |
 
 The cell counts are named by what they count: 63,987 standard cells
-synthesized, 64,169 logic, buffer and clock cells in the final layout
-(`scripts/hold_buffers.tcl`, without taps, fill and tie cells), and 65,982
+synthesized, 64,168 logic, buffer and clock cells in the final layout
+(`scripts/hold_buffers.tcl`, without taps, fill and tie cells), and 65,981
 placed cells in sign-off.
 
 ## Documents
@@ -205,7 +207,7 @@ placed cells in sign-off.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis settings and the project's own Tcl stages |
 | `scripts/` | the project's own checks and reports: floorplan and chain order, placement gate, gated share, SLVT share, clock report, hold buffers, worst paths, root gates, view check, scan shift, power ratio, CI |
-| `views/` | the committed hand-off abstract and SS and FF timing models, generated by `make views` (of the 1.0 layout until a 1.2 layout is signed off) |
+| `views/` | the committed hand-off abstract and SS and FF timing models, generated by `make views` from the release 1.2 layout (run `full_0284e99`) |
 | `eco/` | the release 1.1 ECO (patch, cone diff, ECO, restore and repair stages, its sign-off configuration and picture script), which runs at commit `285be6c` and is not part of the build |
 | `signoff/` | the sign-off configuration, its shared part, the locked limits and the pending list |
 | `runs/` | run records, the table of runs and the layout picture |
@@ -247,30 +249,29 @@ What is closed:
 - Specification, interface, design review and integration notes (`doc/`),
   reference model and generated cases, full RTL with `BUTTERFLIES` = 1.
 - The bench (twelve runs, the openings checks in the gating run), coverage
-  (98.9% of lines, 98.5% of branches), mutants (30 of 30 over all modules,
-  18 of 20 in control logic) and equivalence (every register proved) pass in
-  sign-off, and the bench passes on both netlists from random starts
-  (`gatesim`), in run `full_daadbc2`.
+  (98.9% of lines, 98.5% of branches), mutants (30 of 30 over all
+  modules, 18 of 20 in control logic) and equivalence (every register
+  proved) pass in sign-off, and the bench passes on both netlists from
+  random starts (`gatesim`), in run `full_0284e99`.
 - The flow from synthesis to GDS: floorplan on the core fixed at RTL freeze,
   power grid, scan swap and stitch, trunk and root gates, clock trees with
   split levels, SRAM and slew buffers and balancing, scan chains reordered by
   clock leaf after the tree and ended on no synchronizer stage, repair,
-  routing, the timing ECO stage (open for 1.2, below), fill and GDS, and
-  the hand-off views.
+  routing, the timing ECO stage, fill and GDS, and the hand-off views.
+- Release 1.2: run `full_0284e99` signed off with `--record` and
+  `--release`, its views and picture committed, every own script passed on
+  it (clock report in six mode-corners, floorplan and chain order with the
+  bad chains failing, shares, hold buffers, path and gate reports, view
+  check with the bad views failing, scan shift on 18 chains, power ratio
+  with its bad input failing).
 - `make feed_points` writes the feed points into the shared sign-off file
   again; on the 1.2 power grid it rewrote them unchanged.
 - CI: `.ci/run` with an empty HOME in a fresh clone of `946ceb1` passed 8 of
-  8 in 1,222 s, with the first 1.2 flow running beside it.
+  8 in 1,222 s.
 - Releases 1.0 (`release_6d1766c`) and 1.1 (`release_285be6c`), section
   Earlier releases.
 
 What is open:
-- Sign-off of release 1.2: run `full_daadbc2` failed `crossings` alone, and
-  the mended flow's run `full_955776b` ended its timing ECO stage with 35
-  router violations. The ECO stage's route needs the nets around the changed
-  cells taken off before it starts (not yet run); then the layout, its
-  views, picture and own scripts, and sign-off with `--record` and
-  `--release`.
 - `make signoff SIGNOFF_FLAGS=--release` on a clean clone of release 1.2.
 - `signoff/pending` is empty. No locked limit was found to misstate the
   requirements.
