@@ -266,8 +266,8 @@ What is closed:
   with its bad input failing).
 - `make feed_points` writes the feed points into the shared sign-off file
   again; on the 1.2 power grid it rewrote them unchanged.
-- CI: `.ci/run` with an empty HOME in a fresh clone of `946ceb1` passed 8 of
-  8 in 1,222 s.
+- CI: `.ci/run` with an empty HOME in a fresh clone of `0deee49` passed 8 of
+  8 in about 24 minutes.
 - Releases 1.0 (`release_6d1766c`) and 1.1 (`release_285be6c`), section
   Earlier releases.
 
