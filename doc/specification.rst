@@ -287,8 +287,8 @@ accumulators wrap; the offload keeps omega far from its ±4 GHz range.
 When both updates of theta fall in one cycle both are applied.
 
 A completed search with a peak at or above ``PEAK_THRESHOLD`` adds
-sb x 2^36 to omega once (sb is the signed bin, below), in the cycle after
-the peak is known. If the loop region is stopped in that cycle, the
+sb x 2^36 to omega once (sb is the signed bin, below), in the last cycle
+of its search time. If the loop region is stopped in that cycle, the
 correction is lost, and ``PEAK_BIN`` still reports the peak as applied. A
 ``LOOP_CTRL`` load sets theta to 0, omega and rho to
 their preloads and clears the error pipeline (errors of words that entered
@@ -427,9 +427,9 @@ of the block is written at address w of the block's two macros, samples 0 to
 3 in the first and 4 to 7 in the second, one 16-bit sample per quarter of the
 64-bit word with I in the low byte. Sample index m = 8w + k. While a block is
 being transformed the other can capture, so a second start during a search
-captures at once. Its transform starts in the cycle in which the first
-block's correction is applied (the cycle after its peak is known), or when
-its capture ends if that is later.
+captures at once. Its transform starts two cycles after the last cycle of
+the first block's search time, or in the first cycle after its own last
+capture write if that is later.
 
 Fourth power
 ~~~~~~~~~~~~
