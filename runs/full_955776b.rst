@@ -9,6 +9,26 @@ first edge like a full opening. Every run below used ``make final views
 NUM_CORES=8`` in the working build, with nothing else running but the
 sign-off and own-script runs named.
 
+The RTL
+-------
+
+Releases 1.0 and 1.1 left old error terms in the loop at an opening of the
+stopped loop region. A full opening added the loop filter's registered P,
+I, rho and R terms, which belonged to a word from before the stop, so theta
+jumped by that word's P term (a degree or more at high gain). A four-cycle
+load window did not clear the error pipeline, so from the third window on
+the filter turned lane errors into terms inside the window. The mend is
+commit ``9f426c8``.
+
+The bench's openings checks (commits ``13bdde3`` and ``a05bc4c``, run in
+the gating run since ``946ceb1``) are a full reopening after a stop under
+traffic, a ``LOCK_LEVEL`` load window into the stopped loop, four load
+windows with ``kp_shift`` 0 to 7, and a reopening with the I and R terms on
+and a large rho preload. With ``+test=openings`` alone, as those commits
+record, each fails on the RTL before the mend (commit ``e9a6166``): the
+first three at seed 1 and on 299 of seeds 1 to 300, the fourth on all 300.
+All four pass on the mended RTL at seeds 1 to 300.
+
 The outline
 -----------
 

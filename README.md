@@ -27,38 +27,18 @@ unless a row names another run. The table of runs is in `runs/`.
 
 ## Release 1.2
 
-Release 1.2 changes the function in one place. An opening of a stopped
-region left old error terms in the loop:
+Release 1.2 changes the function in one place: the rule of the
+specification's section Gating and drain holds at every opening of a stopped
+region, load windows included. On the region's first edge the NCO applies
+none of the loop filter's terms (`rtl/nco.v`), and a four-cycle load window
+clears the region like a full opening (`rtl/gate_control.v`), for the loop
+and the search region. The bench's gating run checks it with four opening
+sequences after its own test, and `+test=openings` runs them alone.
 
-- A full opening of the loop region added the loop filter's registered P,
-  I, rho and R terms, which belonged to a word from before the stop, so
-  theta jumped by that word's P term (a degree or more at high gain).
-- A four-cycle load window (a configuration write into the stopped loop)
-  did not clear the error pipeline, so from the third window on the filter
-  turned lane errors into terms inside the window.
-
-The NCO now applies none of the filter's terms on a restart edge
-(`rtl/nco.v`), and a load window raises its region's clear on its first edge
-like a full opening (`rtl/gate_control.v`), for the loop and the search
-region. The specification (section Gating and drain) states the rule. The
-bench's gating run checks it after its own test with four sequences (a full
-reopening after a stop under traffic, a `LOCK_LEVEL` window into the stopped
-loop, four windows with `kp_shift` 0 to 7, and a reopening with the I and R
-terms on). Each fails on the RTL before the mend (commit `e9a6166`) and
-passes on the mended RTL, at seeds 1 to 300 for `+test=openings` alone.
-
-The 1.1 patch is folded into the RTL and bench, so the layout is built from
-synthesis and no functional ECO is needed. Three flow changes came with it:
-
-- The core keeps its size from RTL freeze (168.21 x 120.15 um), since the
-  larger netlist would otherwise have grown the outline past the
-  specification's 21,480 um².
-- No scan chain ends on any synchronizer stage, and the scan order stage
-  ends a chain with a whole clock-leaf run, so that each chain still visits
-  every leaf once.
-- The timing ECO stage, after its repair, takes the wires off every net and
-  routes the block again from the guides. An incremental route of the
-  changed nets alone had stopped on a pin with no access point (DRT-1231).
+The sticky loss-of-lock flag of release 1.1 (`LOOP_STATUS.LOCK_LOST`) is part
+of the RTL and the bench, so the layout is built from synthesis and needs no
+functional ECO. The core keeps its size from RTL freeze (168.21 x 120.15 um),
+which keeps the outline inside the specification's 21,480 um².
 
 The ECO stages, patch and sign-off configuration that built release 1.1 on
 the routed 1.0 database stay in `eco/`, outside the build and CI. They run
@@ -88,9 +68,8 @@ Known weaknesses of release 1.2:
   scan order stage onward by `full_0284e99` (`runs/full_955776b.rst`,
   `runs/full_513c366.rst`). The stage stamps hash each stage's scripts, so
   their content equals the commit's.
-- The timing ECO stage routes every net again (51 min at eight threads in
-  run `full_0284e99`), since an incremental route of the changed nets had
-  stopped on DRT-1231.
+- The timing ECO stage routes every net again after its repair (51 min at
+  eight threads in run `full_0284e99`).
 - Chain 9 ends with the clock-leaf run of its last flop other than a
   synchronizer stage, placed after the ungated region's synchronizer
   leaves. That one link goes from an earlier clock arrival to a later one,
@@ -110,7 +89,7 @@ Known weaknesses of release 1.2:
   a real pass's (at 2,462 a stale rho step moves theta by about a third of
   an LSB a word). Load windows and reopenings under traffic are checked for
   the P term. A stale term of a word whose error E is 0 cannot be seen. The
-  clear that a load window now gives the search region has no test: the
+  clear that a load window gives the search region has no test: the
   abort already holds the region's control in reset while it is stopped,
   so no port shows it.
 - A withdrawn close (`GATE_CTRL` reopening the loop during its drain) has no
@@ -119,7 +98,7 @@ Known weaknesses of release 1.2:
   and hold arcs carry no on-chip-variation derate (integration notes,
   section View check). The SRAMs have typical views only, so every figure
   through them, inside the block, is an estimate with a 10% derate.
-- Functional hold still takes 734 buffers, mostly on
+- Functional hold takes 734 buffers, mostly on
   register-to-register paths with no logic (the lanes' sample delay lines
   and the port registers) that cross between leaves.
 - The flow's stage stamps are rewritten by each `make` in the build folder,
