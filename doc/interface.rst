@@ -269,7 +269,7 @@ also while clk_samp is in reset.
      - RW
      - samp
      - 512
-     - [9:0] largest |signed bin| that the peak picker considers
+     - [9:0] largest \|signed bin\| that the peak picker considers
    * - 0x0024
      - ``PEAK_THRESHOLD``
      - RW
@@ -293,7 +293,7 @@ also while clk_samp is in reset.
      - RW
      - samp
      - 1887437
-     - [23:0] |omega integer part| beyond which steps are sent (0.9 GHz)
+     - [23:0] \|omega integer part\| beyond which steps are sent (0.9 GHz)
    * - 0x0034
      - ``OFFLOAD_INTERVAL``
      - RW

@@ -204,7 +204,7 @@ of the sample is
   e = di x yq - dq x yi  (11 bits),
 
 which is zero on the diagonals, where the QPSK points lie once the loop is
-locked. A sample votes "good" when 4 |e| < |yi| + |yq|, that is, when it lies
+locked. A sample votes "good" when 4 \|e\| < \|yi\| + \|yq\|, that is, when it lies
 within about 10 degrees of its decision. The detector's outputs are taken
 only for valid words.
 
@@ -369,7 +369,7 @@ Offload
 
 The offload moves accumulated frequency into the laser while the loop runs.
 It sends one step when all of these hold: ``OFFLOAD_CTRL`` enable is set,
-``locked`` is set, |W| > ``OFFLOAD_THRESHOLD`` (W is omega's integer part),
+``locked`` is set, \|W\| > ``OFFLOAD_THRESHOLD`` (W is omega's integer part),
 at least ``OFFLOAD_INTERVAL`` cycles of the loop region's clock have passed
 since the last step (or since the region was opened or loaded), and no step
 is in transfer. The interval and the 4,096-cycle status period count only
@@ -478,7 +478,7 @@ choice, provided every pass reads and writes each point exactly once.
 Peak picker
 ~~~~~~~~~~~
 
-For each bin of the last pass with |sb| <= ``SEARCH_WINDOW`` the picker
+For each bin of the last pass with \|sb\| <= ``SEARCH_WINDOW`` the picker
 forms M = fr'^2 + fi'^2 (32 bits unsigned). The peak is the largest M. Among
 equal values the lowest bin b wins, whatever order the bins arrive in.
 
@@ -542,7 +542,7 @@ rho preloads and the gains, issues a ``LOOP_CTRL`` load, opens the three
 regions and starts a search. The laser offset reaches the laser before the
 first capture, so the residual starts within ±1 GHz. When the peak passes its
 threshold it is added to omega once and the loop tracks. The processor then
-closes the search region. While |omega| stays beyond the offload threshold
+closes the search region. While \|omega\| stays beyond the offload threshold
 the offload sends steps towards zero. At the end of the pass the processor
 closes the regions. The laser port keeps the accumulated offset in the
 clk_tune domain, so a clk_samp reset loses only the residual in the NCO.
